@@ -1,0 +1,898 @@
+=========================
+Gokarna-NPA specification
+=========================
+
+Gokarna-NPA re-estimates the data-dependent noise predictor of a hard-disk
+read channel between global iterations of a sector. It takes the equalized
+samples of a sector and the LDPC decoder's soft decisions, and writes an
+updated tap set (three predictor taps, a bias and a variance for each of 16
+conditions) into a tap store that the detector reads. One instance is the
+whole engine of one read channel.
+
+The engine is built in ASAP7 for the long-life nearline grade at 1.4 GHz.
+Four identical hardened slices (``npa_slice``, instances ``u_slice0`` to
+``u_slice3``) sit under a shared top (``npa_top``). Slice s owns positions
+9,216 s to 9,216 s + 9,215 of the 36,864 positions of a sector. The top
+broadcasts the input streams, averages the four slices' updates into the tap
+store, and holds the sector sequencer and the register port.
+
+The ports, the register map and all outcomes seen at the ports are given in
+the interface notes. This document gives the function, the sequencing and the
+implementation plan.
+
+No synthesis or layout has been run for this document. Every size, delay and
+utilization below is planned or estimated, and SRAM figures rest on a
+typical-only abstract model, so they are estimates too. The floorplan figures
+are recomputed from the measured slice at RTL freeze.
+
+Function
+========
+
+The function is bit-exact. The reference model and the testbench follow it to
+the bit.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Quantity
+     - Symbol
+     - Format
+     - Range or unit
+   * - Equalized sample
+     - y[p]
+     - signed 8-bit
+     - -128 to 127
+   * - Soft decision (LLR)
+     - L[p]
+     - signed 8-bit
+     - -128 to 127
+   * - Target taps
+     - g0, g1, g2
+     - signed 8-bit (TARGET register)
+     - -128 to 127
+   * - Ideal sample
+     - x[p]
+     - signed, exact
+     - -384 to 384
+   * - Noise
+     - n[p]
+     - signed 10-bit, exact
+     - -512 to 511
+   * - Reliability weight
+     - w[p]
+     - unsigned 4-bit
+     - 0 to 15
+   * - Predictor taps
+     - f1, f2, f3
+     - signed 12-bit, Q1.10
+     - value f / 1024
+   * - Bias
+     - m
+     - signed 12-bit
+     - quarter noise LSB
+   * - Variance
+     - v
+     - unsigned 16-bit
+     - 4 LSB\ :sup:`2`
+   * - Prediction error
+     - e[p]
+     - signed 10-bit, saturated
+     - -512 to 511
+   * - Position gradients
+     - gf1, gf2, gf3, gm, gv
+     - signed 24-bit
+     - below 2\ :sup:`22` in magnitude
+   * - Slice sums
+     - G
+     - signed 40-bit
+     - not saturated
+   * - Engine sums
+     - S
+     - signed 42-bit
+     - not saturated
+
+A tap word is 64 bits and holds one condition of one tap set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - Bits
+     - Format
+   * - f1
+     - [11:0]
+     - signed Q1.10
+   * - f2
+     - [23:12]
+     - signed Q1.10
+   * - f3
+     - [35:24]
+     - signed Q1.10
+   * - m
+     - [47:36]
+     - signed, quarter noise LSB
+   * - v
+     - [63:48]
+     - unsigned, 4 LSB\ :sup:`2`
+
+Reconstruction and classification
+---------------------------------
+
+For each position p::
+
+   b[p] = 1 if L[p] < 0, else 0          hard bit
+   a[p] = +1 if b[p] = 1, else -1         symbol
+   w[p] = min(|L[p]|, 127) >> 3           weight, 0 to 15
+   x[p] = g0*a[p] + g1*a[p-1] + g2*a[p-2]
+   n[p] = y[p] - x[p]
+   c[p] = 8*b[p-2] + 4*b[p-1] + 2*b[p] + b[p+1]
+
+The noise always fits 10 bits (-128 - 384 = -512 and 127 + 384 = 511), so it
+needs no saturation.
+
+Prediction and gradients
+------------------------
+
+With the tap word (f1, f2, f3, m, v) of condition c[p] in the source set::
+
+   s    = f1*n[p-1] + f2*n[p-2] + f3*n[p-3] + 256*m     exact
+   pred = (s + 512) >> 10                                arithmetic shift
+   e    = sat10(n[p] - pred)                             clamp to [-512, 511]
+
+   gf_k = w*e*n[p-k]        k = 1, 2, 3
+   gm   = w*e
+   gv   = w*(e*e - 4*v)
+
+The prediction rounds half up. The gradients are exact, and their magnitude is at
+most 15 x 512 x 512 = 3,932,160, below 2\ :sup:`22`.
+
+Each slice sums the five gradients of each position of its quarter into the
+accumulator of that position's condition (G_f1, G_f2, G_f3, G_m and G_v of each
+of 16 conditions). A quarter has 9,216 positions, so a sum stays below
+9,216 x 2\ :sup:`22` < 2\ :sup:`36` and 40 bits cannot overflow.
+
+Halo and values outside the sector
+----------------------------------
+
+The reach of the taps sets the neighbours that a quarter needs from the others:
+
+- The noise n[q] uses y[q] and the symbols back to q - 2 (target memory 2).
+- Position p uses the noise back to p - 3 (predictor order 3).
+- The condition uses the hard bits from p - 2 to p + 1.
+
+The first position of a quarter therefore reaches samples back to 3 positions
+before the quarter and soft decisions back to 3 + 2 = 5 positions before it.
+The last position reaches 1 soft decision after the quarter. Each slice keeps
+this halo in flops, taken from the broadcast beats of its neighbours' quarters:
+3 samples and 5 soft decisions before the quarter and 1 soft decision after it.
+
+Outside the sector (p < 0 or p > 36,863), y[p] = 0 and L[p] = 0. Note that such
+a position has b = 0, a = -1 and therefore a noise of g0 + g1 + g2, not zero.
+Positions outside the sector are not accumulated.
+
+Commit
+------
+
+The top adds the four slices' sums of each condition and value into 42-bit
+S_f1, S_f2, S_f3, S_m and S_v, and updates the source set's word of that
+condition with the step sizes of the STEP register (tap shift t, bias shift u,
+variance shift r, each 0 to 63)::
+
+   rsr(x, k) = x                          if k = 0
+             = (x + 2^(k-1)) >> k         otherwise, arithmetic shift
+
+   f_k' = sat12(f_k + rsr(S_fk, t))       k = 1, 2, 3, clamp to [-2048, 2047]
+   m'   = sat12(m + rsr(S_m, u))
+   v'   = satu16(v + rsr(S_v, r))         clamp to [0, 65535]
+
+The result is written to the same condition of the target set. The shift rounds
+half up. Because each engine sum is below 2\ :sup:`38` in magnitude, a shift
+of 39 or more gives 0. The source and target sets may be the same (in-place
+adaptation), and the update is always computed from the source words kept at
+the tap-set load.
+
+Sequencing
+==========
+
+A sector's samples arrive once, as 4,608 beats of 8 positions in position
+order. Its soft decisions arrive once per global iteration, as 2,304 beats of
+16 positions in any order. The top broadcasts each accepted beat to all
+slices, and each slice writes the beats of its quarter and its halo.
+
+An iteration runs as follows:
+
+#. Tap-set load. The first accepted soft beat of an iteration copies STEP,
+   SETS and TARGET into shadow registers. The sequencer then reads the 16 words
+   of the source set from the tap store, keeps them in ``npa_avg`` and
+   broadcasts them to the slices, while the soft decisions go on loading.
+#. Pass. When all 4,608 sample beats and all 2,304 soft beats are in and the
+   tap-set load is done, the sequencer pulses ``ctl_start``. Each slice clears
+   its accumulators and reads LANES positions a cycle, with no stall, for
+   9,216 / LANES cycles.
+#. Commit. The slices drain their pipelines and send their 16 conditions to
+   the top in 32 update beats. The top sums, scales and saturates them, and
+   writes the 16 words of the target set. ``tap_done`` pulses in the cycle from
+   which all 16 new words are readable, and the soft count clears for the next
+   iteration.
+
+The samples stay in the buffer for all iterations of the sector until
+firmware releases it. The rules that the ports follow around these steps are
+given in the interface notes.
+
+Figures
+-------
+
+The testbench measures the figures below on the top-level ports. It prints
+the pass and commit figures as ``FIGURE pass_cycles`` and
+``FIGURE commit_cycles``, with the LANES setting as ``FIGURE lanes``.
+
+- Pass. ``tap_pass`` is a registered copy of "a buffer read is issued in this
+  cycle". It is therefore high for the pass's read cycles, one cycle late, and
+  the pass figure is the number of cycles in which it is high. It must equal
+  9,216 / LANES (2,304 at 4 lanes).
+- Commit. The commit figure is t(``tap_done``) - t(first cycle with
+  ``tap_pass`` low) + 1. It covers the time from the last position of a pass
+  to the updated set being readable. The limit is 64 cycles with no register
+  or detector access. Commit writes have the highest priority at the tap
+  store, so such accesses cannot lengthen it.
+- Start latency. The start latency is the number of cycles from the
+  acceptance of the beat that completes both counts (with the tap-set load
+  done) to the first cycle of ``tap_pass``. It is fixed and is measured apart
+  from the pass.
+
+.. list-table:: Table of latencies (4 lanes)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Latency
+     - Cycles
+     - Status
+   * - Start latency
+     - about 8
+     - estimate, replaced by the count that the RTL gives at RTL freeze
+   * - Pass
+     - 2,304
+     - specified, 9,216 / LANES
+   * - Commit
+     - 51
+     - planned, limit 64
+
+The commit is planned as follows.
+
+.. list-table:: Commit latency (planned, 4 lanes)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Drain, last read to last accumulate
+     - 11
+   * - 32 update beats (16 conditions, two beats each), with port flops
+     - 33
+   * - Top retiming of the update buses (slice 2 has the longest path)
+     - 3
+   * - Sum, scale and saturate
+     - 3
+   * - Write of the last condition
+     - 1
+   * - Total, against 64
+     - 51
+
+The 13 cycles of margin are the only slack in the loop. A stage added
+anywhere on the commit path comes out of this margin, and the accumulator loop
+must stay a single cycle.
+
+Slice
+=====
+
+A slice has four units in a single pipeline. Each stage advances in each cycle
+of a pass, and nothing in the slice can stall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Stage
+     - Unit
+     - Work
+   * - R0
+     - ``npa_bufrd``
+     - Address and one-hot bank select registered, read issued
+   * - R1
+     - ``npa_bufrd``
+     - SRAM access, 9:1 bank mux, lane window register
+   * - C1, C2
+     - ``npa_recon``
+     - Hard bits, ideal sample, noise, condition, weight
+   * - L1 to L5
+     - ``npa_lane``
+     - One instance per lane: the condition's taps, prediction, error and
+       the five gradients
+   * - A1
+     - ``npa_acc``
+     - Sum over the lanes that hit each condition
+   * - A2
+     - ``npa_acc``
+     - ``acc[c] <= acc[c] + sum[c]``
+
+The accumulator holds 16 conditions by 5 values at 40 bits. Hits on one
+condition in the same cycle are summed in A1, and back-to-back hits need no
+bypass because the A2 loop is a single two-input add. The lanes take their
+positions from a window register that holds the current buffer word and its
+neighbours. The 16 tap words of the source set are kept in flops in the slice
+for the whole pass.
+
+After the drain each slice sends condition 0 beat 0, condition 0 beat 1,
+condition 1 beat 0 and so on to condition 15 beat 1, on 32 consecutive cycles.
+Five values of 40 bits do not fit a 128-bit beat, so each condition takes two.
+All four slices start from the same ``ctl_start`` and run in lockstep.
+
+Slice ports
+-----------
+
+Each slice input lands in a flop and each output leaves one. All ports are
+on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronized reset from the top, synchronous, active low
+   * - ``cfg_id``
+     - in
+     - 2
+     - Slice number, tied at the top
+   * - ``bsmp_valid``
+     - in
+     - 1
+     - Sample beat broadcast
+   * - ``bsmp_index``
+     - in
+     - 13
+     - Sample beat number, 0 to 4,607
+   * - ``bsmp_data``
+     - in
+     - 64
+     - Sample beat
+   * - ``bsd_valid``
+     - in
+     - 1
+     - Soft beat broadcast
+   * - ``bsd_index``
+     - in
+     - 12
+     - Soft beat number, 0 to 2,303 (the top drops others)
+   * - ``bsd_data``
+     - in
+     - 128
+     - Soft beat
+   * - ``cfg_valid``
+     - in
+     - 1
+     - Tap-set load word
+   * - ``cfg_cond``
+     - in
+     - 4
+     - Condition of the word
+   * - ``cfg_data``
+     - in
+     - 64
+     - Tap word of the source set
+   * - ``cfg_target``
+     - in
+     - 24
+     - g0 [7:0], g1 [15:8], g2 [23:16], sampled with ``ctl_start``
+   * - ``ctl_start``
+     - in
+     - 1
+     - One-cycle pulse that clears the accumulators and starts the pass
+   * - ``ctl_busy``
+     - out
+     - 1
+     - High from the slice's first read until its last update beat
+   * - ``upd_valid``
+     - out
+     - 1
+     - Update beat
+   * - ``upd_cond``
+     - out
+     - 4
+     - Condition of the beat
+   * - ``upd_half``
+     - out
+     - 1
+     - 0 for the taps, 1 for bias and variance
+   * - ``upd_data``
+     - out
+     - 128
+     - Half 0: G_f1 [39:0], G_f2 [79:40], G_f3 [119:80]. Half 1: G_m [39:0],
+       G_v [79:40]. Other bits 0
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - Scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 28
+     - Scan chains (SLICE_CHAINS)
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Work
+   * - ``npa_smp_in``
+     - Sample port, beat count, broadcast pipeline
+   * - ``npa_sd_in``
+     - Soft-decision port, skid buffer, broadcast pipeline
+   * - ``npa_seq``
+     - Sector sequencer: load, tap-set broadcast, pass, drain and commit
+   * - ``npa_avg``
+     - Keeps the source set, sums and scales the updates, writes the target
+       set
+   * - ``npa_tapstore``
+     - Tap store, detector read port, commit writes, register access
+   * - ``npa_regs``
+     - Register port on ``reg_clk``, request and acknowledge crossing,
+       register file on ``core_clk``
+
+Cells that are not plain logic stand behind wrappers:
+``npa_sram_256x32``, ``npa_sram_256x64``, ``npa_clk_gate``, ``npa_sync`` and
+``npa_rst_sync``.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 30 30
+
+   * - Level
+     - Macro
+     - Count
+     - Organization
+     - Use
+   * - slice
+     - ``fakeram7_256x32``
+     - 9
+     - 2,304 words of 4 positions
+     - Sample buffer
+   * - slice
+     - ``fakeram7_256x32``
+     - 9
+     - 2,304 words of 4 positions
+     - Soft-decision buffer
+   * - top
+     - ``fakeram_256x64``
+     - 4
+     - 1,024 words of one condition
+     - Tap store, 64 sets
+
+That is 4 x 18 + 4 = 76 macros. All macros are single-port with a synchronous
+read, so data appears in the cycle after the read.
+
+- Buffer word w (0 to 2,303) of a quarter holds positions 4w to 4w + 3 of the
+  quarter, with position 4w + i in bits [8i+7:8i]. It lies in macro w mod 9 at
+  address w div 9, so 9 x 256 = 2,304 words fill the nine macros. Consecutive
+  words are in different macros, so a sample beat (2 words) and a soft beat
+  (4 words) each write distinct macros in one cycle, and a pass reads the
+  macros in rotation.
+- Tap store address = set x 16 + condition. The macro is address [9:8] and
+  its row is address [7:0], so macro k holds sets 16k to 16k + 15.
+
+The macro access is 218 ps from a typical-only view. Sign-off derates such a
+view by 10% and the grade adds 4%. For the power grid we use 1.2 mW per
+``fakeram7_256x32`` and 2.0 mW per ``fakeram_256x64`` at full rate, so a slice's
+macros draw 18 x 1.2 = 21.6 mW and the tap store 4 x 2.0 = 8.0 mW.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Notes
+   * - ``core_clk``
+     - 0.714 ns (1.4 GHz)
+     - 5.0 ns
+     - Engine, slices, tap store, register file
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz)
+     - 5.0 ns
+     - Register port, asynchronous to ``core_clk``
+
+Both resets are active low and asynchronous at the pins. Each goes through its
+own three-stage ``npa_rst_sync``, which asserts at once and releases on the
+third edge of its clock. The flops behind a synchronizer reset synchronously,
+because no ASAP7 scan flop has an asynchronous reset. Both clocks must
+therefore run during a reset. The clock gates of the recon, lanes and
+accumulator are enabled from the tap-set load through the last update beat,
+and whenever the synchronized core reset is asserted, so the reset reaches
+the gated flops.
+
+The register crossing is cleared from both sides. A second synchronizer on
+``core_clk``, fed by ``reg_rst_n``, clears its core side, and a synchronizer
+on ``reg_clk``, fed by ``core_rst_n``, clears its register side.
+
+Minimum reset lengths
+---------------------
+
+Each reset must stay low long enough to clear the stages behind it. The
+planned stage counts below are checked against the RTL, and the specified
+lengths leave a margin over them.
+
+Core reset (``core_rst_n``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - What it must clear
+     - Cycles
+   * - Its synchronizer, which asserts at once
+     - 0
+   * - Distribution to the slices through the top's retiming flops and the
+       slice's input flop (planned)
+     - 4 ``core_clk``
+   * - Clock gates opened by the reset, enable flop and gate latch
+     - 2 ``core_clk``
+   * - One edge that clears every flop of the deepest gated pipeline
+     - 1 ``core_clk``
+   * - Sum
+     - 7 ``core_clk``
+   * - Register side of the crossing: the first ``reg_clk`` edge, two
+       synchronizer stages that may hold an acknowledge, and one edge of margin
+     - 1 + 2 + 1 = 4 ``reg_clk``
+
+We specify at least 64 ``core_clk`` cycles and at least 4 ``reg_clk`` cycles.
+The margin over 7 cycles absorbs the retiming stages that layout may add to the
+reset's distribution. At the functional clocks, 64 x 0.714 = 45.7 ns covers
+4 x 4.0 = 16 ns, so the ``reg_clk`` term only decides when ``reg_clk`` runs
+below 1.4 GHz / 16 = 87.5 MHz.
+
+Register reset (``reg_rst_n``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - What it must clear
+     - ``reg_clk`` cycles
+   * - Register side of the crossing, first edge after the synchronizer asserts
+     - 1
+   * - A register access that the core has started, which completes within its
+       longest wait at the tap store (16 load reads and the access, about 20
+       ``core_clk`` cycles or 14.3 ns)
+     - 4
+   * - An acknowledge launched before the core side cleared, flushed from two
+       synchronizer stages
+     - 2
+   * - Sum
+     - 7
+
+We specify at least 8 ``reg_clk`` cycles. The core side of the crossing is
+cleared within one ``core_clk`` cycle of the reset, which is well inside this
+length.
+
+Test
+====
+
+The design has full scan. Every flop is a scan flop except the stages of the
+reset synchronizers, which ``scan_mode`` bypasses to the reset pins, so the
+tester holds both resets high during shift. Chains hold at most 400 flops and
+each stays within one clock domain. They are stitched by location after the
+first global placement. The chain counts are set from the first synthesis and
+start at 28 a slice and 8 in the top (120 chain inputs at the top). The clock
+gates' test enable is ``scan_en``. Shift runs at 200 MHz on both clocks.
+
+Grade
+=====
+
+The grade is derived from the installed kit at build time and only tightens
+it. Its figures are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Corners
+     - SS 0.63 V 100 C for setup, FF and SS for hold
+   * - Cell delay derate
+     - late x 1.05 x 1.04 (OCV and aging), early x 0.95
+   * - Net delay derate
+     - late x 1.05, early x 0.95
+   * - Hold
+     - checked at FF and SS, with the capture clock late-derated as above
+   * - Uncertainty
+     - setup 21 ps, hold 8 ps
+   * - Transition
+     - 60 ps on data nets, 40 ps on clock nets
+   * - Signal layers
+     - up to M6 in a slice, up to M7 in the top, M8 and M9 for power only
+   * - Clock trunk layers
+     - M5 and M6 in a slice, M6 and M7 in the top, at least 90% of trunk wire
+   * - Vt mix
+     - SLVT at most 35% of cells, LVT unrestricted
+   * - Utilization
+     - 62% in a slice (cells, taps and macros over the core)
+   * - Channels between slices
+     - at most 12 um wide
+   * - Static IR drop
+     - 2% per rail, shared between the levels
+
+Timing budgets
+==============
+
+SRAM read path
+--------------
+
+Stage R1 is the tightest path. The macro access under both derates is
+218 x 1.10 x 1.04 = 249 ps (estimate). With 21 ps of uncertainty and about
+15 ps of setup, 714 - 249 - 21 - 15 = 429 ps remain for the bank mux and its
+wires. We place the nine macros of a buffer within about 60 um of their mux,
+register the one-hot select, and allow LVT and SLVT cells on the mux.
+
+Slice boundary
+--------------
+
+Every slice port is a flop on the slice side and is driven from a flop in the
+top, so a boundary path is flop, wire and flop. We give 70% of the period
+(500 ps) to the top's side and 30% (214 ps) to the slice's side. No top-level
+path carries more than about 250 um of wire. The broadcasts and update buses
+are retimed in the channels, and every long net is repeated to meet 60 ps.
+
+Top-level ports
+---------------
+
+The external delay of a port is a share of its clock's period, counted from
+the mean clock arrival at its port registers. The port registers of an
+interface are kept close to that mean (within 30 ps, planned).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 16 22 22
+
+   * - Interface
+     - Share
+     - Period (ps)
+     - Outside (ps)
+     - Inside (ps)
+   * - Samples
+     - 50%
+     - 714
+     - 357
+     - 357
+   * - Soft decisions
+     - 40%
+     - 714
+     - 286
+     - 428
+   * - Tap port
+     - 35%
+     - 714
+     - 250
+     - 464
+   * - Register port
+     - 50%
+     - 4,000
+     - 2,000
+     - 2,000
+   * - Scan, functional mode
+     - 50%
+     - 714
+     - 357
+     - 357
+   * - Every port, shift mode
+     - 50%
+     - 5,000
+     - 2,500
+     - 2,500
+
+The inside share still carries the 21 ps of uncertainty and the register's
+setup.
+
+Floorplan
+=========
+
+Slice outline
+-------------
+
+The slice is sized so that the routed slice lands at 62% utilization. The
+clock tree, timing repair, hold buffers and scan add 8 to 24% of the cell area
+after synthesis, so we size for the middle of that band (16%) and the first
+placement sits near 56%.
+
+- Macros: 18 x 8.36 x 42.0 um = 6,320 um\ :sup:`2` (sizes from the macros'
+  LEF).
+- Cells at synthesis: 70,000 x 0.115 um\ :sup:`2` = 8,050 um\ :sup:`2`. The
+  cell count is the estimate of the requirements, and 0.115 um\ :sup:`2` is an
+  estimated mean cell area (about 8,000 scan flops at 0.36 um\ :sup:`2` and
+  62,000 logic cells at about 0.08 um\ :sup:`2`).
+- Taps and end caps: about 150 um\ :sup:`2` (estimate).
+- Routed cells: 8,050 x 1.16 = 9,340 um\ :sup:`2`.
+- Core: (6,320 + 150 + 9,340) / 0.62 = 25,500 um\ :sup:`2`, so
+  a = b = 160 um (25,600 um\ :sup:`2`).
+- First placement: (6,320 + 150 + 8,050) / 25,600 = 56.7%.
+
+Over the whole band the routed slice would land between 59.2% (8%) and
+64.3% (24%). The measured cell count from the first synthesis replaces the
+estimate, and the growth measured on the first routed slice resets the outline
+at RTL freeze.
+
+The 18 macros stand in two rows along the slice's south edge, soft decisions
+and samples, mirrored in pairs so that two macros share each pin channel.
+Nine macros at 8.36 um and five pin channels of about 4 um make a row about
+95 um long. The farthest macro is then about 48 um from a mux at the middle of
+its row, inside the 60 um of the read path. The lanes lie north of the macros,
+and the accumulator lies in the north-east quadrant by the update port.
+
+.. list-table:: Slice pins, in the R0 frame (planned)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Edge
+     - Ports
+     - Reached from
+   * - North
+     - ``bsmp_``, ``bsd_``, ``ctl_``, ``core_clk``, ``core_rst_n``
+     - The backbone (slices 0 and 3), the strip under T and the notch
+       (slices 1 and 2)
+   * - East, north end
+     - ``upd_``, ``cfg_``
+     - T's south-west corner (slices 0 and 3), T's south-east corner through
+       the top of the channel between slices 1 and 2 (slice 1), the east strip
+       and the notch strip with one retiming stage (slice 2)
+   * - South
+     - ``scan_``
+     - The nearest die edge, across the bottom or top strip
+
+Top outline
+-----------
+
+The top is an L whose bounding box is W by H with W = 1.6 H. The notch for the
+detector is the region x > 0.6 W and y > 0.55 H. The slices and the strips
+around them set the box:
+
+- s = 10 um on the left for the sample and register pins and their port flops
+- g = 5 um at the bottom and t = 5 um at the top for the scan pins
+- c = 10 um between the bottom slices, cb = 12 um for the backbone between
+  slices 0 and 3 (limit 12 um)
+- an east strip of width e from x = s + 3a + 2c up to the notch, for the
+  soft-decision port
+
+Hence:
+
+::
+
+   H = g + 2b + cb + t = 5 + 320 + 12 + 5   = 342.0 um
+   W = 1.6 H                                = 547.2 um
+   e = W - s - 3a - 2c = 547.2 - 10 - 480 - 20 = 37.2 um
+   notch from x = 0.6 W = 328.3 um and y = 0.55 H = 188.1 um
+   notch size 0.4 W x 0.45 H                = 218.9 x 153.9 um
+   area 547.2 x 342.0 - 218.9 x 153.9       = 0.153 mm2
+
+.. list-table:: Slice placement (planned)
+   :header-rows: 1
+   :widths: 20 15 35 30
+
+   * - Instance
+     - Orientation
+     - Lower-left corner
+     - Value (um)
+   * - ``u_slice0``
+     - R0
+     - (s, g)
+     - (10, 5)
+   * - ``u_slice1``
+     - R0
+     - (s + a + c, g)
+     - (180, 5)
+   * - ``u_slice2``
+     - R0
+     - (s + 2a + 2c, g)
+     - (350, 5)
+   * - ``u_slice3``
+     - MX
+     - (s, g + b + cb)
+     - (10, 177)
+
+Slice 3 is mirrored about the x axis, so its north pins face the backbone, its
+update port lies next to T and its scan pins face the top edge.
+
+The top logic region T lies above ``u_slice1``, from x = s + a = 170 um to
+0.6 W = 328.3 um and from y = g + b + cb = 177 um to H = 342 um, which makes
+it 158.3 by 165.0 um. Its east edge is the notch's inner vertical edge. The
+strip between the top of ``u_slice2`` (y = 165 um) and the notch's lower edge
+(y = 188.1 um) is 23.1 um high and joins T to the east strip.
+
+- The backbone west of T carries the sample broadcast eastward and the soft
+  broadcast to slices 0 and 3, about 210 wires against 250 tracks on M4 and
+  187 on M6 in 12 um.
+- The register port reaches T along the top strip.
+- ``npa_avg`` sits along T's south edge between the two corners that the
+  update ports reach.
+- The tap store sits in T's south-east corner by the notch corner, as two
+  columns of two ``fakeram_256x64`` (16.72 x 42.0 um each) with every pin
+  facing west, about 38 by 89 um with a pin channel between the columns.
+- The tap port pins lie on both inner edges of the notch within about 30 um of
+  its corner.
+- T holds the 4 tap-store macros (2,809 um\ :sup:`2`) and an estimated
+  30,000 cells (about 3,450 um\ :sup:`2`), about 24% of its 26,120
+  um\ :sup:`2`, which leaves room for the retiming flops and repeaters of the
+  long buses.
+
+Clock plan
+==========
+
+``core_clk`` enters on the bottom edge at the mouth of the channel between
+``u_slice0`` and ``u_slice1``. The top trunk runs up that channel, buffered at
+the pin and about every 70 um, to a driver at the backbone junction, and then
+in balanced branches on M6 and M7 to the four slice clock pins and to T. In a
+slice the trunk runs on M5 and M6 to the leaf buffers. Trunks get a
+double-width, double-spacing rule. SRAM clock pins hang on the register tree.
+T's own leaves are delayed to match the slices' internal latency given by
+their timing views. ``reg_clk`` enters on the left edge beside the register
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Figure
+     - Limit
+     - Plan
+   * - Insertion, pin to any register
+     - 650 ps
+     - 550 ps (top 250, slice 300)
+   * - Skew within a slice
+     - 60 ps
+     - 40 ps
+   * - Skew across the hierarchy
+     - 120 ps
+     - 90 ps
+   * - Clock net transition, every corner
+     - 40 ps
+     - 35 ps at SS
+   * - Trunk wire on trunk layers
+     - 90%
+     - every trunk net bound to its layers
+
+Power
+=====
+
+A slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
+The top has M7 straps over the slices to reach those pins, and an M8 and M9
+mesh that carries power alone. The top is fed at bump sites on M9, which the
+integration notes give.
+
+The static IR limit of 2% per rail is split as 0.5% in a slice and 1.5% in
+the top, because the drops of the two levels add. A slice's straps are fed
+over its whole area from the top's M7 straps, so its current travels at most
+about one strap pitch inside the slice. The top's current crosses the M9 and
+M8 mesh from the bump sites, so most of the drop lies in the top.
