@@ -253,18 +253,22 @@ the pass and commit figures as ``FIGURE pass_cycles`` and
      - Cycles
      - Status
    * - Start latency
-     - about 8
-     - estimate, replaced by the count that the RTL gives at RTL freeze
+     - 9
+     - specified, counted in the RTL
    * - Pass
      - 2,304
      - specified, 9,216 / LANES
    * - Commit
-     - 51
-     - planned, limit 64
+     - 52
+     - counted in the RTL, limit 64
 
-The commit is planned as follows.
+The start latency is made of the beat's port flop and count stage, the
+per-slice retiming of ``ctl_start`` (which leaves the top two cycles after the
+last beat), the slice's input flop and its address stage R0. The commit is
+made up as follows. The plan had 51 cycles, and splitting the four-way sum and
+the shifter into stages of about 450 ps each added one.
 
-.. list-table:: Commit latency (planned, 4 lanes)
+.. list-table:: Commit latency (4 lanes, counted in the RTL)
    :header-rows: 1
    :widths: 70 30
 
@@ -274,16 +278,16 @@ The commit is planned as follows.
      - 11
    * - 32 update beats (16 conditions, two beats each), with port flops
      - 33
-   * - Top retiming of the update buses (slice 2 has the longest path)
-     - 3
-   * - Sum, scale and saturate
-     - 3
-   * - Write of the last condition
+   * - Top landing and retiming of the update buses, equal for all slices
+     - 2
+   * - Pair sums, 42-bit sum, shift, clamp, add and saturate
+     - 5
+   * - Write of the last condition, readable from the ``tap_done`` cycle
      - 1
    * - Total, against 64
-     - 51
+     - 52
 
-The 13 cycles of margin are the only slack in the loop. A stage added
+The 12 cycles of margin are the only slack in the loop. A stage added
 anywhere on the commit path comes out of this margin, and the accumulator loop
 must stay a single cycle.
 
