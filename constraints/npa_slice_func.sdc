@@ -1,0 +1,39 @@
+# CORE CLOCK
+set core_period 714
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set_max_transition -clock_path 40 [get_clocks core_clk]
+
+# DERATES
+# Late cell delays carry 5% OCV times 4% aging (1.05 x 1.04). The late values also time the capture clock of hold checks.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.092
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The buffer macros have a typical view only, so they take 10% in place of 5%, with aging on top (1.10 x 1.04).
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.144 [get_lib_cells */fakeram7_256x32]
+
+# MODE
+# Functional mode holds scan shift off and keeps the clock gates' test enable low.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode releases resets through the synchronizers, not the test bypass.
+set_case_analysis 0 [get_ports scan_mode]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_max_transition 60 [current_design]
+
+# SLICE BOUNDARY
+# Every slice port is a flop here and a flop in the top, and the wire between them takes 70% of the
+# period, which leaves 30% inside the slice. So inputs arrive 70% after the clock and outputs are
+# due 70% before the next one.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set boundary_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max [expr {0.70 * $core_period}] $boundary_inputs
+set_input_delay {*}$outside -min 0 $boundary_inputs
+set_output_delay {*}$outside -max [expr {0.70 * $core_period}] [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
