@@ -1,0 +1,42 @@
+# TOOL COMMANDS
+GATESYN ?= gatesyn
+POPPY ?= poppy
+SYNTH_THREADS ?= 4
+GRADE_DIR ?= build/grade
+
+# SOURCES
+RTL_FILES ?= rtl/npa_pkg.sv $(filter-out rtl/npa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TB_FILES ?= $(sort $(wildcard tb/models/*.sv)) tb/npa_tb.sv
+SIM_TEST ?= workload
+SIM_SEED ?= 1
+
+# LINT
+# Lint reads no Liberty, so the kit cells that the wrappers instantiate are declared by their ports alone.
+build/lint/kit_cells.sv:
+	mkdir -p $(@D)
+	printf '%s\n' \
+	  'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK); endmodule' \
+	  'module fakeram7_256x32 (input clk, input ce_in, input we_in, input [7:0] addr_in, input [31:0] wd_in, output [31:0] rd_out); endmodule' \
+	  'module fakeram_256x64 (input clk, input ce_in, input we_in, input [7:0] addr_in, input [63:0] wd_in, output [63:0] rd_out); endmodule' \
+	  > $@
+
+.PHONY: lint
+lint: build/lint/kit_cells.sv
+	$(GATESYN) lint --rules chip --empty-blackboxes --top npa_top --top npa_slice --ours $< $(RTL_FILES)
+
+# SYNTHESIS
+build/synth/%/netlist.v: tools/synth.tcl constraints/%_func.sdc $(GRADE_DIR)/grade.tcl $(RTL_FILES)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl $* $(@D) $(SYNTH_THREADS) $(GRADE_DIR) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	cat $(@D)/cells.txt
+
+.PHONY: synth-slice synth-top
+synth-slice: build/synth/npa_slice/netlist.v
+synth-top: build/synth/npa_top/netlist.v
+
+# SIMULATION
+.PHONY: sim
+sim:
+	mkdir -p build/sim
+	$(POPPY) sim --top npa_tb --seed $(SIM_SEED) $(RTL_FILES) $(TB_FILES) +test=$(SIM_TEST) > build/sim/$(SIM_TEST).log 2>&1 || (tail -20 build/sim/$(SIM_TEST).log; exit 1)
+	tail -5 build/sim/$(SIM_TEST).log
