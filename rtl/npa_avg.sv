@@ -50,41 +50,59 @@ module npa_avg
   );
 
   // SUM OF THE SLICES
-  // Two stages: slice pairs, then the 42-bit total. The shift of each value is chosen
-  // beside the total, so that the shifter starts from a flop.
-  logic                          pair_valid;
-  logic [3:0]                    pair_cond;
-  logic                          pair_half;
-  logic [2:0][1:0][SUM_W-2:0]    pair_value;
-  logic [2:0][1:0][SUM_W-2:0]    pair_next;
+  // Two stages: a carry-save sum of the four updates, then the 42-bit total. The shift of
+  // each value is chosen beside the total, so that the shifter starts from a flop.
+  logic                          partial_valid;
+  logic [3:0]                    partial_cond;
+  logic                          partial_half;
+  logic [2:0][SUM_W-1:0]         partial_sum;
+  logic [2:0][SUM_W-2:0]         partial_carry;    // carry word less its bit 0, which is always 0
+  logic [2:0][SUM_W-1:0]         save_sum;
+  logic [2:0][SUM_W-2:0]         save_carry;
 
+  // The words wrap at 42 bits, which is exact because the total of four 40-bit values fits.
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      for (int p = 0; p < 2; p++) begin
-        pair_next[j][p] = {upd_data[2*p][ACC_W*j + ACC_W-1], upd_data[2*p][ACC_W*j +: ACC_W]}
-                          + {upd_data[2*p+1][ACC_W*j + ACC_W-1], upd_data[2*p+1][ACC_W*j +: ACC_W]};
+      logic [SUM_W-1:0] slice_value [SLICES];
+      logic [SUM_W-1:0] first_sum;
+      logic [SUM_W-1:0] first_carry;
+      logic [SUM_W-2:0] low_sum;
+      logic [SUM_W-2:0] low_carry;
+      logic [SUM_W-2:0] low_fourth;
+      for (int s = 0; s < SLICES; s++) begin
+        slice_value[s] = SUM_W'($signed(upd_data[s][ACC_W*j +: ACC_W]));
       end
+      first_sum = slice_value[0] ^ slice_value[1] ^ slice_value[2];
+      first_carry = {(slice_value[0][SUM_W-2:0] & slice_value[1][SUM_W-2:0])
+                     | (slice_value[0][SUM_W-2:0] & slice_value[2][SUM_W-2:0])
+                     | (slice_value[1][SUM_W-2:0] & slice_value[2][SUM_W-2:0]), 1'b0};
+      save_sum[j] = first_sum ^ first_carry ^ slice_value[3];
+      low_sum = first_sum[SUM_W-2:0];
+      low_carry = first_carry[SUM_W-2:0];
+      low_fourth = slice_value[3][SUM_W-2:0];
+      save_carry[j] = (low_sum & low_carry) | (low_sum & low_fourth) | (low_carry & low_fourth);
     end
   end
 
   always_ff @(posedge sum_clk) begin
     if (!rst_n) begin
-      pair_valid <= 1'b0;
+      partial_valid <= 1'b0;
     end else begin
-      pair_valid <= upd_valid;
+      partial_valid <= upd_valid;
     end
   end
 
   always_ff @(posedge sum_clk) begin
-    pair_cond <= upd_cond;
-    pair_half <= upd_half;
-    pair_value <= pair_next;
+    partial_cond <= upd_cond;
+    partial_half <= upd_half;
+    partial_sum <= save_sum;
+    partial_carry <= save_carry;
   end
 
   logic [2:0][SHIFT_W-1:0]       shift_amount;
 
   always_comb begin
-    if (pair_half) begin
+    if (partial_half) begin
       shift_amount[0] = step_bias;
       shift_amount[1] = step_var;
       shift_amount[2] = step_var;
@@ -105,8 +123,7 @@ module npa_avg
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      sum_next[j] = {pair_value[j][0][SUM_W-2], pair_value[j][0]}
-                    + {pair_value[j][1][SUM_W-2], pair_value[j][1]};
+      sum_next[j] = partial_sum[j] + {partial_carry[j], 1'b0};
     end
   end
 
@@ -114,13 +131,13 @@ module npa_avg
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= pair_valid;
+      sum_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge sum_clk) begin
-    sum_cond <= pair_cond;
-    sum_half <= pair_half;
+    sum_cond <= partial_cond;
+    sum_half <= partial_half;
     sum_value <= sum_next;
     for (int j = 0; j < 3; j++) begin
       sum_round[j] <= shift_amount[j] != '0;

@@ -12,8 +12,8 @@ module npa_lane
   input  logic signed [NOISE_W-1:0]  in_hist2,
   input  logic signed [NOISE_W-1:0]  in_hist3,
   input  logic [CONDITIONS*64-1:0]   tap_set_flat,
-  output logic                       out_valid,
-  output logic [3:0]                 out_cond,
+  output logic                       early_valid,    // one cycle ahead of the gradients
+  output logic [3:0]                 early_cond,
   output logic signed [23:0]         out_grad_f1,
   output logic signed [23:0]         out_grad_f2,
   output logic signed [23:0]         out_grad_f3,
@@ -21,7 +21,7 @@ module npa_lane
   output logic signed [23:0]         out_grad_v
 );
 
-  localparam int LANE_LATENCY = 5;          // in_* to out_*, cycles
+  localparam int LANE_LATENCY = 5;          // in_* to out_grad_*, cycles, and one less to early_*
   localparam int HALF_W = 5;                // low part of a noise history value
   localparam int LOW_SUM_W = 22;
   localparam int HIGH_SUM_W = 18;
@@ -32,17 +32,17 @@ module npa_lane
   localparam int GRAD_KEEP_W = 23;          // |gradient| < 2^22
 
   // VALID PIPELINE
-  logic [LANE_LATENCY-1:0] valid_pipe;
+  logic [LANE_LATENCY-2:0] valid_pipe;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[LANE_LATENCY-2:0], in_valid};
+      valid_pipe <= {valid_pipe[LANE_LATENCY-3:0], in_valid};
     end
   end
 
-  assign out_valid = valid_pipe[LANE_LATENCY-1];
+  assign early_valid = valid_pipe[LANE_LATENCY-2];
 
   // L1: TAP WORD OF THE CONDITION
   logic [63:0]                tap_word;
@@ -201,8 +201,9 @@ module npa_lane
     grad_f3_l5 <= weight_l4_signed * error_hist3_l4;
     grad_v_l5 <= weight_l4_signed * variance_term_l5;
     grad_m_l5 <= weighted_error_l4;
-    out_cond <= cond_l4;
   end
+
+  assign early_cond = cond_l4;
 
   assign out_grad_f1 = 24'(grad_f1_l5);
   assign out_grad_f2 = 24'(grad_f2_l5);

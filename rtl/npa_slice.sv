@@ -170,8 +170,8 @@ module npa_slice
   );
 
   // LANES
-  logic [LANES-1:0]               lane_valid;
-  logic [LANES*4-1:0]             lane_cond;
+  logic [LANES-1:0]               early_valid;
+  logic [LANES*4-1:0]             early_cond;
   logic [LANES*VALUES*GRAD_W-1:0] lane_grad;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -186,8 +186,8 @@ module npa_slice
       .in_hist2     (rc_hist2[NOISE_W*l +: NOISE_W]),
       .in_hist3     (rc_hist3[NOISE_W*l +: NOISE_W]),
       .tap_set_flat (tap_set_flat),
-      .out_valid    (lane_valid[l]),
-      .out_cond     (lane_cond[4*l +: 4]),
+      .early_valid  (early_valid[l]),
+      .early_cond   (early_cond[4*l +: 4]),
       .out_grad_f1  (lane_grad[(VALUES*l + 0)*GRAD_W +: GRAD_W]),
       .out_grad_f2  (lane_grad[(VALUES*l + 1)*GRAD_W +: GRAD_W]),
       .out_grad_f3  (lane_grad[(VALUES*l + 2)*GRAD_W +: GRAD_W]),
@@ -201,32 +201,33 @@ module npa_slice
   logic [VALUES*ACC_W-1:0] acc_data;
 
   npa_acc u_acc (
-    .core_clk   (gated_clk),
-    .rst_n      (rst_n),
-    .clear      (start),
-    .lane_valid (lane_valid),
-    .lane_cond  (lane_cond),
-    .lane_grad  (lane_grad),
-    .rd_cond    (beat[4:1]),
-    .rd_data    (acc_data)
+    .core_clk    (gated_clk),
+    .rst_n       (rst_n),
+    .clear       (start),
+    .early_valid (early_valid),
+    .early_cond  (early_cond),
+    .lane_grad   (lane_grad),
+    .rd_cond     (beat[4:1]),
+    .rd_data     (acc_data)
   );
 
   // DRAIN
-  // The readout starts ACC_LATENCY cycles after the last lane output, when A2 holds the final sums.
-  logic [ACC_LATENCY-1:0] lane_valid_delay;
-  logic                   drained;
-  logic                   readout_run;
-  logic                   readout;
+  // The readout starts ACC_LATENCY cycles after the last gradients, when A2 holds the final sums.
+  // The lanes flag a position one cycle ahead of its gradients, hence the extra stage.
+  logic [ACC_LATENCY:0] lane_valid_delay;
+  logic                 drained;
+  logic                 readout_run;
+  logic                 readout;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       lane_valid_delay <= '0;
     end else begin
-      lane_valid_delay <= {lane_valid_delay[ACC_LATENCY-2:0], lane_valid[0]};
+      lane_valid_delay <= {lane_valid_delay[ACC_LATENCY-1:0], early_valid[0]};
     end
   end
 
-  assign drained = lane_valid_delay[ACC_LATENCY-1] && !lane_valid_delay[ACC_LATENCY-2];
+  assign drained = lane_valid_delay[ACC_LATENCY] && !lane_valid_delay[ACC_LATENCY-1];
   assign readout = drained || readout_run;
 
   // UPDATE READOUT
