@@ -280,7 +280,7 @@ the shifter into stages of about 450 ps each added one.
      - 33
    * - Top landing and retiming of the update buses, equal for all slices
      - 2
-   * - Pair sums, 42-bit sum, shift, clamp, add and saturate
+   * - Carry-save sum of the four slices, 42-bit sum, shift, clamp, add and saturate
      - 5
    * - Write of the last condition, readable from the ``tap_done`` cycle
      - 1
@@ -317,9 +317,13 @@ of a pass, and nothing in the slice can stall.
      - ``npa_lane``
      - One instance per lane: the condition's taps, prediction, error and
        the five gradients
+   * - A0
+     - ``npa_acc``
+     - Lane-pair match flags and per-condition select, registered with L5
+       from the condition that the lanes give one cycle early
    * - A1
      - ``npa_acc``
-     - Sum over the lanes that hit each condition
+     - Carry-save sum over the lanes that hit each condition
    * - A2
      - ``npa_acc``
      - ``acc[c] <= acc[c] + sum[c]``
