@@ -89,3 +89,29 @@ Not checked
 - The fakeram timing comes from its typical-only view, derated by 10% and 4% aging, so
   every figure on a macro path is an estimate.
 - Hold was not looked at, since synthesis times setup only.
+
+Second synthesis
+================
+
+The first run's accumulator path was mended in the RTL (commit ea60c13). The lanes now give
+a position's valid and condition one cycle before its gradients, so the accumulator
+registers the lane-pair match flags and the per-condition select in a stage of their own
+(A0), and A1 is a single carry-save sum of up to four gradients. In the top, the four
+slices' update values are summed in carry-save form before the 42-bit add. No latency
+moved: the testbench still measures a start latency of 9 cycles and a commit of 52.
+
+=====================  ===========  ===========  ===========  ===========
+Figure                 slice, 1st   slice, 2nd   top, 1st     top, 2nd
+=====================  ===========  ===========  ===========  ===========
+Standard cells         61,466       62,198       17,219       16,816
+Sequential cells       8,197        8,252        6,257        6,260
+SLVT share             22.7%        20.6%        2.1%         1.7%
+Worst slack, estimate  -58 ps       +1 ps        +1 ps        +2 ps
+Worst slack, report    -223 ps      -181 ps      -22.4 ps     -4.7 ps
+=====================  ===========  ===========  ===========  ===========
+
+Synthesis stops improving a path once the estimate meets the clock, so the +1 ps is no
+measure of margin. Synthesized at shorter periods, the new slice still met the estimate at
+634 ps, where the old one missed 674 ps by 101 ps. The worst paths by the estimate are now
+inside the lane (L1 to L2 sums and the L4 error products), and the A2 loop, which cannot be
+pipelined, is next at -87 ps with ideal wires.
