@@ -25,7 +25,8 @@ lint: build/lint/kit_cells.sv
 	$(GATESYN) lint --rules chip --empty-blackboxes --top npa_top --top npa_slice --ours $< $(RTL_FILES)
 
 # SYNTHESIS
-build/synth/%/netlist.v: tools/synth.tcl constraints/%_func.sdc $(GRADE_DIR)/grade.tcl $(RTL_FILES)
+# The stamp holds the content of the RTL, this script and the level's SDC.
+build/synth/%/netlist.v: $(STAMPS)/synth-%.sha $(GRADE_DIR)/grade.tcl
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl $* $(@D) $(SYNTH_THREADS) $(GRADE_DIR) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	cat $(@D)/cells.txt
