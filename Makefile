@@ -1,0 +1,93 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR ?= /tmp
+FLOW_HOME ?= /opt/orfs/flow
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs changes. Stages depend on
+# stamps rather than on sources, so a fresh checkout over a kept build/ redoes only the
+# stages whose inputs really changed.
+STAMPS := build/stamps
+
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# GRADE
+GRADE_DIR := build/grade
+$(eval $(call content_stamp,grade,grade/setup.tcl grade/nearline.tcl $(FLOW_HOME)/platforms/asap7/config.mk))
+
+# Files whose content is unchanged keep their dates, so synthesis is not redone for nothing.
+$(GRADE_DIR)/.done: $(STAMPS)/grade.sha
+	rm -rf $(GRADE_DIR).new
+	tclsh grade/setup.tcl $(GRADE_DIR).new
+	mkdir -p $(GRADE_DIR)
+	for file in $(GRADE_DIR).new/*; do cmp -s $$file $(GRADE_DIR)/$${file##*/} || cp $$file $(GRADE_DIR)/; done
+	rm -rf $(GRADE_DIR).new
+	touch $@
+
+$(GRADE_DIR)/grade.tcl: $(GRADE_DIR)/.done
+
+.PHONY: grade
+grade: $(GRADE_DIR)/.done
+
+include tools/tools.mk
+include flow/flow.mk
+
+# SYNTHESIS INPUTS
+$(eval $(call content_stamp,synth-npa_slice,$(RTL_FILES) tools/synth.tcl constraints/npa_slice_func.sdc))
+$(eval $(call content_stamp,synth-npa_top,$(RTL_FILES) tools/synth.tcl constraints/npa_top_func.sdc))
+
+.PHONY: synth place
+synth: synth-slice synth-top
+place: place-slice views-slice place-top
+
+# FUNCTION
+.PHONY: bench bench-slice mutants model-test cases-test
+bench:
+	signoff run signoff/npa_top.toml --only lock,design,bench --out build/signoff/bench_top
+
+bench-slice:
+	signoff run signoff/npa_slice.toml --only lock,design,bench --out build/signoff/bench_slice
+
+mutants:
+	signoff run signoff/npa_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mutants_slice
+	signoff run signoff/npa_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mutants_top
+
+model-test:
+	python3 model/test_model.py
+
+# OWN CHECK TESTS
+# Each project check is run on bad inputs that it must refuse.
+.PHONY: test
+test: model-test
+	sh tests/grade_bad_input.sh
+
+# EARLY SIGN-OFF
+.PHONY: early
+early:
+	signoff run signoff/npa_slice.toml --early $(SLICE_RESULTS)/3_place.def --out build/signoff/early_slice
+	signoff run signoff/npa_top.toml --early $(TOP_RESULTS)/3_place.def --out build/signoff/early_top
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	signoff lock
+	$(MAKE) test
+	$(MAKE) mutants
+	$(MAKE) grade
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-test
+	$(MAKE) early
+
+.PHONY: help
+help:
+	@echo "make grade | synth | place | bench | mutants | early | test | ci"
