@@ -34,7 +34,7 @@ package npa_pkg;
 
   // SCAN
   localparam int SLICE_CHAINS = 28;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 18;
   localparam int TOP_SCAN = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
 endpackage
