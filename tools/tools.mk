@@ -1,6 +1,13 @@
 # TOOL COMMANDS
 GATESYN ?= gatesyn
 POPPY ?= poppy
+PNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+
+# Four-state simulation, called with the top module's name and the sources. Kit cell
+# models are read without their timing blocks.
+FOUR_STATE_SIM ?= $(POPPY) sim --top
+GATE_SIM_FLAGS ?= -nospecify
 SYNTH_THREADS ?= 4
 GRADE_DIR ?= build/grade
 
