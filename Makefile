@@ -39,6 +39,7 @@ grade: $(GRADE_DIR)/.done
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/checks.mk
 
 # SYNTHESIS INPUTS
 $(eval $(call content_stamp,synth-npa_slice,$(RTL_FILES) tools/synth.tcl constraints/npa_slice_func.sdc))
@@ -66,7 +67,7 @@ model-test:
 # OWN CHECK TESTS
 # Each project check is run on bad inputs that it must refuse.
 .PHONY: test
-test: model-test
+test: model-test check-reset-xsim
 	sh tests/grade_bad_input.sh
 
 # EARLY SIGN-OFF
@@ -86,6 +87,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-test
+	$(MAKE) check-scan-shift check-vt-mix check-own-tests
 	$(MAKE) early
 
 .PHONY: help

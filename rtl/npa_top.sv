@@ -270,9 +270,7 @@ module npa_top
   logic [SLICES-1:0][3:0]        upd_cond;
   logic [SLICES-1:0]             upd_half;
   logic [SLICES-1:0][127:0]      upd_data;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_out;    // open until the chains are stitched
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_out;
 
   npa_slice u_slice0 (
     .core_clk   (core_clk),
@@ -378,9 +376,9 @@ module npa_top
     .scan_out   (slice_scan_out[3])
   );
 
-  // Chains are stitched after placement, so the slice chain outputs and the top's own
-  // chain inputs stay open here.
-  assign scan_out = '0;
+  // The top's own chains are stitched after placement, so their inputs stay open here and
+  // their outputs start tied low.
+  assign scan_out = {TOP_CHAINS'(0), slice_scan_out};
 
   // UPDATE BUSES
   // Every bus lands in a flop beside its slice and passes one more stage. Slice 2 needs that
