@@ -59,6 +59,7 @@
       "+test=case +case=edges",
       "+test=case +case=saturate",
       "+test=case +case=inplace",
+      "+test=case +case=smallshift",
       "+test=case +case=random1 +seed=2"
     ]
   },

@@ -28,8 +28,8 @@ Plan review
      - 5 soft decisions and 3 samples before each quarter and 1 soft decision
        after it, derived from the tap counts. The values outside the sector
        are specified.
-     - ``+test=edges``, with data that makes every quarter edge and both
-       sector ends change the result, and ``+test=random``
+     - ``+test=case +case=edges``, with data that makes every quarter edge
+       and both sector ends change the result, and ``+test=case +case=random1``
    * - R2
      - The only sample buffer was unprotected. ``smp_ready`` rose after a
        commit, so the next sector overwrote the current one before its next
@@ -48,8 +48,9 @@ Plan review
      - medium
      - Two beats a condition with ``upd_half``. The commit is planned at 51
        of 64 cycles, with slice 2's extra retiming stage.
-     - ``+test=saturate``, with accumulators near full scale compared at full
-       width, and the commit figure of ``+test=workload``
+     - ``+test=case +case=saturate``, with accumulators near full scale
+       compared at full width, ``+test=case +case=smallshift``, with a shift
+       of 0 and no saturation, and the commit figure of ``+test=workload``
    * - R4
      - Clock gates closed outside the pass state cut off the 11-cycle drain
        and the update readout, so a commit never ended. Gated flops also
@@ -59,8 +60,8 @@ Plan review
      - Gates are enabled from the tap-set load through the last update beat,
        and while the synchronized core reset is asserted. The reset's minimum
        length covers the deepest gated pipeline.
-     - ``+test=resets`` (core reset in mid-pass, then a full pass against the
-       model), ``+test=reset_min``, the four-state reset simulation and
+     - ``+test=reset_core`` (core reset in mid-pass and in the tap-set load,
+       then a full pass against the model), ``+test=reset_min``, the four-state reset simulation and
        netlist runs from a random start state
    * - R5
      - Broadcasting the source set after the last soft beat added about 20
@@ -81,7 +82,7 @@ Plan review
        shadowed at the tap-set load. Tap words go through a holding register.
        Writes to the source or target set during an iteration are handled as
        in S3.
-     - ``+test=registers`` and ``+test=inplace``
+     - ``+test=registers`` and ``+test=case +case=inplace``
    * - R7
      - With update ports at the east end of the north edge, the backbone
        between slices 0 and 3 carried at least 568 wires against 364 tracks.

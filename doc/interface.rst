@@ -417,8 +417,11 @@ Tap words are 64 bits on a 32-bit port:
   captures bits [63:32]. A read of the high half returns the capture.
 
 Firmware therefore writes low then high, and reads low then high. The holding
-register and the capture are single registers shared by all words, so an
-access to another word in between changes the result. Both reset to 0 with the
+register and the capture are single registers shared by all words. Only a
+low-half write loads the holding register and only a low-half read loads the
+capture, so a low-half write to another word between the two halves of a write
+changes the result, and so does a low-half read between the two halves of a
+read. Any other access in between leaves them alone. Both reset to 0 with the
 core.
 
 Where requests meet

@@ -198,12 +198,40 @@ def inplace_case():
     return case
 
 
+def smallshift_case():
+    rng = random.Random(0x5A11)
+    target = (2, 4, 2)
+    bits = [rng.getrandbits(1) for _ in range(SECTOR_POSITIONS)]
+    samples = synthetic_sector(rng, bits, target, 1.5, 0.0)
+
+    # One position in 64 has weight 1 and the rest weight 0, so that every sum stays
+    # within a few hundred and a shift of 0 leaves each field unsaturated.
+    softs = []
+    for bit in bits:
+        magnitude = rng.randint(8, 15) if rng.randrange(64) == 0 else rng.randint(1, 7)
+        softs.append(-magnitude if bit else magnitude)
+    taps = [TapWord(f1=rng.randint(-400, 400), f2=rng.randint(-400, 400),
+                    f3=rng.randint(-400, 400), m=rng.randint(-100, 100),
+                    v=0).pack() for _ in range(CONDITIONS)]
+    order = list(range(SD_BEATS))
+    rng.shuffle(order)
+
+    # Sets 50, 29 and 61 take the load and the commit through tap-store banks 3 and 1.
+    case = Case("smallshift", sectors=[samples], taps_init=taps)
+    case.iterations.append(Iteration(0, softs, IN_ORDER, encode_sets(50, 29),
+                                     encode_step(0, 0, 0), encode_target(*target)))
+    case.iterations.append(Iteration(0, softs, order, encode_sets(29, 61),
+                                     encode_step(2, 4, 10), encode_target(*target)))
+    return case
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "edges": edges_case,
     "saturate": saturate_case,
     "random1": random1_case,
     "inplace": inplace_case,
+    "smallshift": smallshift_case,
 }
 
 
@@ -332,6 +360,14 @@ def check_inplace(case, results, sources):
         require(changed_words(result, sources[number]) > 0, case, "in-place commit changes nothing")
 
 
+def check_smallshift(case, results, sources):
+    for number, result in enumerate(results):
+        require(not result.commit.saturated, case, f"iteration {number} saturates")
+        require(changed_words(result, sources[number]) == CONDITIONS, case,
+                f"iteration {number} leaves a word unchanged")
+    require(results[0].shifts == (0, 0, 0), case, "first iteration has a nonzero shift")
+
+
 def check_case(case, results):
     check_common(case, results)
     sources = [case.taps_init] + [result.commit.words for result in results[:-1]]
@@ -345,6 +381,8 @@ def check_case(case, results):
         check_random1(case, results)
     elif case.name == "inplace":
         check_inplace(case, results, sources)
+    elif case.name == "smallshift":
+        check_smallshift(case, results, sources)
 
 
 # OUTPUT

@@ -4,7 +4,7 @@ module npa_tb;
   localparam int SD_BEATS = 2304;
   localparam int QUARTER = 9216;
   localparam int COMMIT_LIMIT = 64;
-  localparam int SCAN_WIDTH = 120;
+  localparam int SCAN_WIDTH = npa_pkg::TOP_SCAN;
   localparam int MAX_SECTORS = 2;
   localparam int MAX_ITERATIONS = 4;
   localparam int MAX_PLANS = 32;
@@ -336,6 +336,7 @@ module npa_tb;
     sd_count = 0;
     sd_sent = 0;
     sd_started = 1'b0;
+    load_cycle = -1000;
     sd_armed_next = 1'b0;
     sd_range_pending = 1'b0;
     sd_offer_bad = 1'b0;
@@ -799,8 +800,9 @@ module npa_tb;
     reg_finish(unused);
   endtask
 
+  // Reads carry random write data, which the engine must ignore.
   task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
-    reg_start(1'b0, addr, '0);
+    reg_start(1'b0, addr, $urandom);
     reg_finish(data);
   endtask
 
@@ -984,6 +986,35 @@ module npa_tb;
       @(negedge core_clk);
     end
     det_mode = 0;
+  endtask
+
+  // One word in each tap-store bank, in sets that no case uses.
+  function automatic int bank_word(int bank);
+    return (16 * bank + 12) * 16 + 5 + 3 * bank;
+  endfunction
+
+  task automatic read_banks(bit descending);
+    int start;
+    int count;
+    count = 4;
+    @(negedge core_clk);
+    for (int index = 0; index < count; index++)
+      det_list[index] = bank_word(descending ? 3 - index : index);
+    det_length = count;
+    det_position = 0;
+    start = det_returns;
+    det_mode = 3;
+    for (int waited = 0; det_position < count || det_returns < start + count; waited++) begin
+      if (waited > 2000) begin
+        fail("detector reads did not complete");
+        break;
+      end
+      @(negedge core_clk);
+    end
+    det_mode = 0;
+    for (int index = 0; index < count; index++)
+      if (!store_known[det_list[index]])
+        fail($sformatf("detector read of word %0d left unchecked", det_list[index]));
   endtask
 
   task automatic check_set(int set, int iteration);
@@ -1231,6 +1262,35 @@ module npa_tb;
       fail("TAP word 100 after its rewrite");
     read_set(6);
 
+    // EVERY TAP-STORE BANK
+    for (int bank = 0; bank < 4; bank++)
+      tap_write(bank_word(bank), {$urandom, $urandom});
+    for (int bank = 0; bank < 4; bank++) begin
+      tap_read(bank_word(bank), other);
+      if (other !== store[bank_word(bank)])
+        fail($sformatf("TAP word %0d of bank %0d read %h, written %h", bank_word(bank), bank, other,
+                       store[bank_word(bank)]));
+    end
+    read_banks(1'b0);
+    for (int bank = 0; bank < 4; bank++)
+      tap_read(bank_word(bank), other);
+    read_banks(1'b1);
+
+    // HOLDING REGISTER ACROSS READS OF ANOTHER WORD
+    value = {$urandom, $urandom};
+    store_known[bank_word(2)] = 1'b0;
+    reg_write(tap_reg(bank_word(2), 0), value[31:0]);
+    tap_read(bank_word(1), other);
+    if (other !== store[bank_word(1)])
+      fail($sformatf("TAP word %0d between the halves of a write: %h, expected %h", bank_word(1), other,
+                     store[bank_word(1)]));
+    reg_write(tap_reg(bank_word(2), 1), value[63:32]);
+    store[bank_word(2)] = value;
+    store_known[bank_word(2)] = 1'b1;
+    tap_read(bank_word(2), other);
+    if (other !== value)
+      fail($sformatf("word written around reads of another word: %h, expected %h", other, value));
+
     // ITERATION 0 WITH REJECTED WRITES AND AN OUT-OF-RANGE BEAT
     setup_case(0);
     word = target_of(0) * 16 + 3;
@@ -1358,6 +1418,23 @@ module npa_tb;
     det_mode = 0;
     if (passes != 1 || dones != 0)
       fail("pass cut by a core reset still committed");
+
+    // RESET DURING THE TAP-SET LOAD
+    // The reset must end the load, so the port is free once the reset has settled.
+    write_config(0);
+    start_soft(0, 0, 1'b0, 1'b0);
+    while (!sd_started) @(negedge core_clk);
+    core_wait(2);
+    sd_run = 1'b0;
+    core_reset();
+    while (core_rst_age < 8) @(negedge core_clk);
+    for (int waited = 0; waited < 40; waited++) begin
+      if (tap_ready !== 1'b1)
+        fail($sformatf("tap_ready low %0d cycles after a core reset that cut a tap-set load",
+                       core_rst_age));
+      @(negedge core_clk);
+    end
+    reg_expect(REG_SETS, SETS_RESET, '1, "SETS after a reset during the load");
 
     write_config(0);
     run_iteration(0, 10);
