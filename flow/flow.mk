@@ -1,0 +1,147 @@
+# LAYOUT TARGETS
+# Included from the top Makefile after the tool settings, which give PNR (the
+# place-and-route program that runs the OpenROAD flow scripts), OPENROAD (for
+# pictures) and FLOW_HOME.
+
+FLOW_WORK      ?= $(abspath build/flow)
+FLOW_CORES     ?= 6
+SLICE_NETLIST  ?= build/synth/npa_slice/netlist.v
+TOP_NETLIST    ?= build/synth/npa_top/netlist.v
+SLICE_SDC      ?= constraints/npa_slice_func.sdc
+TOP_SDC        ?= constraints/npa_top_func.sdc
+
+# DFFHQx4 has no scan twin, and the platform's own list is replaced here.
+FLOW_DONT_USE  ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
+
+SLICE_RESULTS   = $(FLOW_WORK)/results/asap7/npa_slice/base
+TOP_RESULTS     = $(FLOW_WORK)/results/asap7/npa_top/base
+SLICE_VIEWS     = $(FLOW_WORK)/views/npa_slice
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(PNR) NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+SLICE_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/slice/config.mk) \
+  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+TOP_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/top/config.mk) \
+  SLICE_VIEWS=$(SLICE_VIEWS) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan-slice place-slice views-slice floorplan-top place-top \
+        check-floorplan check-floorplan-test pictures
+
+# NETLIST HAND-OVER
+# A new netlist, SDC or settings file restarts the level from its first
+# database, since the stock flow does not track the settings file.
+# The layout is timed with scan_en free. Held at 0, it makes every SI pin
+# unobservable, and timing repair then rewires the chains. The scan flop swap
+# reads flow/scan_free.sdc, which says how scan_en is timed instead.
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) flow/slice/config.mk
+	mkdir -p $(@D)
+	rm -f $(SLICE_RESULTS)/1_synth.odb
+	cp $< $@
+
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
+	mkdir -p $(@D)
+	rm -f $(SLICE_RESULTS)/1_synth.odb
+	grep -v 'set_case_analysis .*scan_en' $< > $@
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) flow/top/config.mk
+	mkdir -p $(@D)
+	rm -f $(TOP_RESULTS)/1_synth.odb
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	rm -f $(TOP_RESULTS)/1_synth.odb
+	grep -v 'set_case_analysis .*scan_en' $< > $@
+
+# UNTRACKED HOOKS
+# The stock flow does not track these hook scripts. One that is newer than
+# the database of its stage removes that database, so the flow redoes the
+# stage and all that follow it.
+SLICE_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorplan.odb flow/tapcell.tcl:2_3_floorplan_tapcell.odb \
+  flow/scan_stitch.tcl:3_1_place_gp_skip_io.odb flow/slice/pins.tcl:3_2_place_iop.odb \
+  flow/place_repair.tcl:3_5_place_dp.odb
+TOP_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorplan.odb flow/top/outline.tcl:2_2_floorplan_macro.odb \
+  flow/tapcell.tcl:2_3_floorplan_tapcell.odb flow/scan_stitch.tcl:3_1_place_gp_skip_io.odb \
+  flow/top/pins.tcl:3_2_place_iop.odb \
+  flow/place_repair.tcl:3_5_place_dp.odb
+
+define redo_after_hooks
+	@for pair in $(2); do \
+	  hook=$${pair%%:*}; stage=$(1)/$${pair##*:}; \
+	  if [ -f $$stage ] && [ $$hook -nt $$stage ]; then echo "$$hook changed, redoing $$stage"; rm -f $$stage; fi; \
+	done
+endef
+
+# SLICE
+floorplan-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call redo_after_hooks,$(SLICE_RESULTS),$(SLICE_HOOKS))
+	$(SLICE_MAKE) floorplan
+
+place-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call redo_after_hooks,$(SLICE_RESULTS),$(SLICE_HOOKS))
+	$(SLICE_MAKE) place
+	$(SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_place_paths
+
+# Each corner's timing view comes from a session of its own, and from the SDC
+# without its driving cells, which would otherwise be counted into every arc.
+# A view is copied over the kept one only when it changed, since the top's
+# floorplan depends on the views and would otherwise be redone every time.
+views-slice: place-slice
+	mkdir -p $(SLICE_VIEWS)/new
+	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/new/npa_slice_views.sdc
+	for corner in slow fast; do \
+	  $(SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/slice/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_SDC=$(SLICE_VIEWS)/new/npa_slice_views.sdc VIEW_DIR=$(SLICE_VIEWS)/new || exit 1; \
+	done
+	for file in $(SLICE_VIEWS)/new/*; do \
+	  cmp -s $$file $(SLICE_VIEWS)/$${file##*/} || cp $$file $(SLICE_VIEWS)/; \
+	done
+
+# TOP
+floorplan-top: views-slice $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call redo_after_hooks,$(TOP_RESULTS),$(TOP_HOOKS))
+	$(TOP_MAKE) floorplan
+
+place-top: views-slice $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call redo_after_hooks,$(TOP_RESULTS),$(TOP_HOOKS))
+	$(TOP_MAKE) place
+	$(TOP_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_place_paths
+
+# CHECKS
+check-floorplan:
+	$(SLICE_MAKE) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_LEVEL=slice CHECK_DB=$(SLICE_RESULTS)/3_place.odb
+	$(TOP_MAKE) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_LEVEL=top CHECK_DB=$(TOP_RESULTS)/3_place.odb
+
+# Each case spoils the placed slice and must fail the check on the item that
+# its first line names.
+check-floorplan-test:
+	for case in tests/cases/floorplan/*.tcl; do \
+	  item=$$(sed -n '1s/^# expect FAIL //p' $$case); \
+	  stem=check_$$(basename $$case .tcl); \
+	  if $(SLICE_MAKE) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=$$stem \
+	       CHECK_LEVEL=slice CHECK_DB=$(SLICE_RESULTS)/3_place.odb CHECK_EDIT=$(abspath .)/$$case > /dev/null 2>&1; then \
+	    echo "$$case: the check passed a bad layout"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL  $$item" $(FLOW_WORK)/logs/asap7/npa_slice/base/$$stem.log || \
+	    { echo "$$case: no failure on $$item"; exit 1; }; \
+	  echo "$$case: fails on $$item as it must"; \
+	done
+
+# PICTURES
+# The viewer leaves out cells under a pixel, so each picture is drawn 4,000
+# pixels wide, then cut to 900 pixels and eight colours to keep the file small.
+PICTURE_MAKE = $(FLOW_MAKE) OPENROAD_EXE=$(OPENROAD) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=4000
+
+pictures:
+	$(PICTURE_MAKE) DESIGN_CONFIG=$(abspath flow/slice/config.mk) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
+	  RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(SLICE_RESULTS)/3_place.def PICTURE_FILE=$(abspath runs/npa_slice_placed.png)
+	$(PICTURE_MAKE) DESIGN_CONFIG=$(abspath flow/top/config.mk) SLICE_VIEWS=$(SLICE_VIEWS) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
+	  RUN_LOG_NAME_STEM=picture PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_FILE=$(abspath runs/npa_top_placed.png)
+	convert runs/npa_slice_placed.png -resize 900x -colors 8 runs/npa_slice_placed.png
+	convert runs/npa_top_placed.png -resize 900x -colors 8 runs/npa_top_placed.png

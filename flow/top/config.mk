@@ -1,0 +1,64 @@
+# DESIGN
+export DESIGN_NAME     = npa_top
+export DESIGN_NICKNAME = npa_top
+export PLATFORM        = asap7
+export FLOW_SCRIPTS    = $(abspath $(DESIGN_DIR)/..)
+
+export SDC_FILE ?= $(abspath $(DESIGN_DIR)/../../constraints/npa_top_func.sdc)
+
+# LIBRARIES
+# The slices come in as hard blocks, by the abstract and the per-corner timing
+# views written from the placed slice.
+export ASAP7_USE_VT   ?= LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/npa_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/npa_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/npa_slice_fast.lib
+
+# FLOORPLAN
+# L-shaped die of 617.54 um by 385.96 um with the notch above y = 212.28 and right
+# of x = 370.52, and a core 1.08 um inside it.
+export DIE_AREA  = 0 0 617.54 0 617.54 212.28 370.52 212.28 370.52 385.96 0 385.96
+export CORE_AREA = 1.08 1.08 616.46 1.08 616.46 211.2 369.44 211.2 369.44 384.88 1.08 384.88
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_H     = M4
+# Vertical pins take M5 and M7, so that the soft-decision port fits the mouth
+# of the channel between slices 1 and 2.
+export IO_PLACER_V     = M5 M7
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# MACROS
+# Strips and channels around the slices, in um.
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export TOP_WEST_STRIP      = 10.0
+export TOP_SOUTH_STRIP     = 5.0
+export SLICE_CHANNEL       = 10.0
+export SLICE_BACKBONE      = 12.0
+export TAP_STORE_GAP       = 10.8
+export TAP_STORE_CHANNEL   = 8.64
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+# The macro placer would otherwise lay soft blockages over every strip that
+# is narrower than its halo, such as the west strip, where the sample and
+# register port flops go. The row halos above already keep cells off the
+# macros.
+export MACRO_PLACE_HALO    = 0 0
+
+# TAPS AND POWER GRID
+export TAPCELL_TCL     = $(FLOW_SCRIPTS)/tapcell.tcl
+export TAP_DISTANCE    = 20
+export PDN_TCL         = $(DESIGN_DIR)/pdn.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export SCAN_CHAIN_MAX  = 400
+# The top's own chains leave on the top edge, over the top region.
+export SCAN_CHAIN_ENDS = north
+export SCAN_SYNC_FIRST_STAGE = *sync*meta*
+export PLACE_DENSITY   = 0.60

@@ -1,0 +1,124 @@
+# PORT GROUPS
+# Run after macro placement, so that scan pins can follow the slices' own.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc ports_matching {block patterns} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  if {$names eq ""} {
+    error "no port matches $patterns"
+  }
+  return $names
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+source [file join [file dirname [info script]] outline.tcl]
+lassign [notch_corner $block] notch_x notch_y
+set width [microns [[$block getDieArea] xMax]]
+set height [microns [[$block getDieArea] yMax]]
+
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "npa_slice"} {
+    dict set slices [$inst getName] $inst
+  }
+}
+set slice_box [[dict get $slices u_slice0] getBBox]
+set a [microns [$slice_box dx]]
+set b [microns [$slice_box dy]]
+set s $::env(TOP_WEST_STRIP)
+set g $::env(TOP_SOUTH_STRIP)
+set c $::env(SLICE_CHANNEL)
+set cb $::env(SLICE_BACKBONE)
+
+# LEFT EDGE
+# Samples enter at the backbone, the register port higher up, next to the
+# top strip that leads to the top region.
+set backbone_y [expr {$g + $b + $cb / 2}]
+set_io_pin_constraint -pin_names [ports_matching $block {smp_* core_rst_n}] \
+  -region left:[expr {$backbone_y - 50}]-[expr {$backbone_y + 50}]
+set_io_pin_constraint -pin_names [ports_matching $block {reg_*}] \
+  -region left:[expr {$height - 80}]-[expr {$height - 2}]
+
+# BOTTOM EDGE
+# Soft decisions enter at the mouth of the channel between slices 1 and 2,
+# which leads straight up to the strip under the notch, the clock at the
+# mouth of the channel between slices 0 and 1.
+set_io_pin_constraint -pin_names [ports_matching $block {sd_*}] \
+  -region bottom:[expr {$s + 2 * $a + $c}]-[expr {$s + 2 * $a + 2 * $c}]
+set_io_pin_constraint -pin_names core_clk \
+  -region bottom:[expr {$s + $a + 1}]-[expr {$s + $a + $c - 1}]
+
+# SCAN
+# Each slice's chains leave it on the edge of the die that its own scan pins
+# face. The top's own chains, scan_en and scan_mode sit on the top edge over
+# the top region.
+set slice_scan {}
+dict for {name inst} $slices {
+  set ports {}
+  set pin_xs {}
+  set pin_ys {}
+  foreach iterm [$inst getITerms] {
+    if {![string match scan_in* [[$iterm getMTerm] getName]] &&
+        ![string match scan_out* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    lappend ports [[lindex [$net getBTerms] 0] getName]
+    set box [$iterm getBBox]
+    lappend pin_xs [microns [$box xMin]]
+    lappend pin_ys [microns [$box yMin]]
+  }
+  if {$ports eq ""} {
+    error "$name has no scan pins joined to ports"
+  }
+  set left [expr {[tcl::mathfunc::min {*}$pin_xs] - 2}]
+  set right [expr {[tcl::mathfunc::max {*}$pin_xs] + 2}]
+  if {[tcl::mathfunc::min {*}$pin_ys] < $height / 2} {
+    set edge bottom
+  } else {
+    set edge top
+  }
+  set_io_pin_constraint -pin_names $ports -region $edge:$left-$right
+  lappend slice_scan {*}$ports
+}
+set own_scan {}
+foreach name [ports_matching $block {scan_*}] {
+  if {$name ni $slice_scan} {
+    lappend own_scan $name
+  }
+}
+set_io_pin_constraint -pin_names $own_scan -region top:[expr {$s + $a + 2}]-[expr {$notch_x - 2}]
+
+# TAP-SET READ PORT
+# Pins go on the notch's two inner edges, in order outward from the inner
+# corner, half on each edge.
+set tap [lsort -dictionary [ports_matching $block {tap_*}]]
+set step 0.576
+set half [expr {([llength $tap] + 1) / 2}]
+set offset 2.0
+foreach name [lrange $tap 0 [expr {$half - 1}]] {
+  place_pin -pin_name $name -layer [lindex $::env(IO_PLACER_V) 0] -location [list [expr {$notch_x + $offset}] $notch_y]
+  set offset [expr {$offset + $step}]
+}
+set offset 2.0
+foreach name [lrange $tap $half end] {
+  place_pin -pin_name $name -layer [lindex $::env(IO_PLACER_H) 0] -location [list $notch_x [expr {$notch_y + $offset}]]
+  set offset [expr {$offset + $step}]
+}

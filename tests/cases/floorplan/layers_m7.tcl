@@ -1,0 +1,3 @@
+# expect FAIL routing-layers
+# Slice settings that let signals reach M7.
+set ::env(MAX_ROUTING_LAYER) M7
