@@ -2,10 +2,42 @@ include = "signoff/npa_slice.limits.toml"
 design = "designs/npa_slice.json"
 
 [files]
-synth = "build/slice/synth.v"
-def = "build/slice/final.def"
-gds = "build/slice/final.gds"
+synth = "build/synth/npa_slice/netlist.v"
+def = "build/flow/results/asap7/npa_slice/base/6_final.def"
+gds = "build/flow/results/asap7/npa_slice/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/npa_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/npa_slice_shift.sdc"]
+
+# Boundary budgets from the specification's 70/30 split of the period
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
