@@ -733,34 +733,33 @@ Slice outline
 
 The slice is sized so that the routed slice lands at 62% utilization. The
 clock tree, timing repair, hold buffers and scan add 8 to 24% of the cell area
-after synthesis, so we size for the middle of that band (16%) and the first
-placement sits near 56%.
+after synthesis, so the first placement should sit near 56%.
 
-- Macros: 18 x 8.36 x 42.0 um = 6,320 um\ :sup:`2` (sizes from the macros'
-  LEF).
-- Cells at synthesis: 70,000 x 0.115 um\ :sup:`2` = 8,050 um\ :sup:`2`. The
-  cell count is the estimate of the requirements, and 0.115 um\ :sup:`2` is an
-  estimated mean cell area (about 8,000 scan flops at 0.36 um\ :sup:`2` and
-  62,000 logic cells at about 0.08 um\ :sup:`2`).
-- Taps and end caps: about 150 um\ :sup:`2` (estimate).
-- Routed cells: 8,050 x 1.16 = 9,340 um\ :sup:`2`.
-- Core: (6,320 + 150 + 9,340) / 0.62 = 25,500 um\ :sup:`2`, so
-  a = b = 160 um (25,600 um\ :sup:`2`).
-- First placement: (6,320 + 150 + 8,050) / 25,600 = 56.7%.
+The plan's estimate (70,000 cells at about 0.115 um\ :sup:`2` each, giving
+a = b = 160 um) was replaced by a measured placement. Placement run
+``place-3`` (runs/placement.rst) took 18,071 um\ :sup:`2` of cells, taps and
+macros, because the grade's 60 ps transition limit adds many buffers to the
+62,000 synthesized cells. Then:
 
-Over the whole band the routed slice would land between 59.2% (8%) and
-64.3% (24%). The measured cell count from the first synthesis replaces the
-estimate, and the growth measured on the first routed slice resets the outline
-at RTL freeze.
+- Core for 56%: 18,071 / 0.56 = 32,270 um\ :sup:`2`, so 179.6 um on a side.
+- Rounded up to whole rows (666 rows of 0.27 um), the core is 179.82 um.
+- With four rows of margin all round, the die is a = b = 181.98 um.
+- The placed slice of run ``place-8`` reads 57.2% (cells, taps and macros
+  over the core).
 
-The 18 macros stand in two rows along the slice's south edge, soft decisions
-and samples, mirrored in pairs so that two macros share each pin channel.
-Nine macros at 8.36 um and five pin channels of about 4 um make a row about
-95 um long. The farthest macro is then about 48 um from a mux at the middle of
-its row, inside the 60 um of the read path. The lanes lie north of the macros,
-and the accumulator lies in the north-east quadrant by the update port.
+The routed utilization is measured on the routed slice, and the outline is
+reset from it at RTL freeze.
 
-.. list-table:: Slice pins, in the R0 frame (planned)
+Each buffer's nine macros form a block of two rows on the south edge, banks 0
+to 4 below and 5 to 8 above. The soft-decision block is on the west and the
+sample block, mirrored, on the east, each 67.7 um wide. Macros of a pair face
+each other across a pin channel of 8.64 um. A single row of nine spread a
+buffer over 118 um and put its bank mux 27 buffers away (run ``place-1``,
+-417 ps), while the block keeps every macro within about 35 um of its mux.
+The lanes lie north of the macros and the accumulator in the north-east
+quadrant by the update port.
+
+.. list-table:: Slice pins, in the R0 frame
    :header-rows: 1
    :widths: 20 40 40
 
@@ -794,18 +793,17 @@ around them set the box:
 - an east strip of width e from x = s + 3a + 2c up to the notch, for the
   soft-decision port
 
-Hence:
+With the measured slice (a = b = 181.98 um):
 
 ::
 
-   H = g + 2b + cb + t = 5 + 320 + 12 + 5   = 342.0 um
-   W = 1.6 H                                = 547.2 um
-   e = W - s - 3a - 2c = 547.2 - 10 - 480 - 20 = 37.2 um
-   notch from x = 0.6 W = 328.3 um and y = 0.55 H = 188.1 um
-   notch size 0.4 W x 0.45 H                = 218.9 x 153.9 um
-   area 547.2 x 342.0 - 218.9 x 153.9       = 0.153 mm2
+   H = g + 2b + cb + t = 5 + 363.96 + 12 + 5      = 385.96 um
+   W = 1.6 H                                       = 617.54 um
+   e = W - s - 3a - 2c = 617.54 - 10 - 545.94 - 20 =  41.60 um
+   notch from x = 0.6 W = 370.52 um and y = 0.55 H = 212.28 um
+   notch size 0.4 W x 0.45 H                       = 247.0 x 173.7 um
 
-.. list-table:: Slice placement (planned)
+.. list-table:: Slice placement
    :header-rows: 1
    :widths: 20 15 35 30
 
@@ -820,40 +818,43 @@ Hence:
    * - ``u_slice1``
      - R0
      - (s + a + c, g)
-     - (180, 5)
+     - (201.98, 5)
    * - ``u_slice2``
      - R0
      - (s + 2a + 2c, g)
-     - (350, 5)
+     - (393.96, 5)
    * - ``u_slice3``
      - MX
      - (s, g + b + cb)
-     - (10, 177)
+     - (10, 198.98)
 
 Slice 3 is mirrored about the x axis, so its north pins face the backbone, its
-update port lies next to T and its scan pins face the top edge.
+update port lies next to T and its scan pins face the top edge. The die is a
+true six-point L, and no rows are made in the notch. The channels measured on
+the placed top are 9.97 and 10.02 um between the bottom slices and 12.00 um for
+the backbone.
 
-The top logic region T lies above ``u_slice1``, from x = s + a = 170 um to
-0.6 W = 328.3 um and from y = g + b + cb = 177 um to H = 342 um, which makes
-it 158.3 by 165.0 um. Its east edge is the notch's inner vertical edge. The
-strip between the top of ``u_slice2`` (y = 165 um) and the notch's lower edge
-(y = 188.1 um) is 23.1 um high and joins T to the east strip.
+The top logic region T lies above ``u_slice1``, from x = s + a = 191.98 um to
+0.6 W = 370.52 um and from y = g + b + cb = 198.98 um to H, which makes it
+178.5 by 187.0 um. Its east edge is the notch's inner vertical edge. The strip
+between the top of ``u_slice2`` and the notch's lower edge is 25.3 um high.
 
 - The backbone west of T carries the sample broadcast eastward and the soft
-  broadcast to slices 0 and 3, about 210 wires against 250 tracks on M4 and
-  187 on M6 in 12 um.
+  broadcast to slices 0 and 3.
 - The register port reaches T along the top strip.
 - ``npa_avg`` sits along T's south edge between the two corners that the
   update ports reach.
 - The tap store sits in T's south-east corner by the notch corner, as two
   columns of two ``fakeram_256x64`` (16.72 x 42.0 um each) with every pin
-  facing west, about 38 by 89 um with a pin channel between the columns.
-- The tap port pins lie on both inner edges of the notch within about 30 um of
-  its corner.
-- T holds the 4 tap-store macros (2,809 um\ :sup:`2`) and an estimated
-  30,000 cells (about 3,450 um\ :sup:`2`), about 24% of its 26,120
-  um\ :sup:`2`, which leaves room for the retiming flops and repeaters of the
-  long buses.
+  facing west, 8.64 um between the columns and 10.8 um to the notch edge for
+  the tap port's flops.
+- The tap port pins lie on both inner edges of the notch, 2 to 26 um from its
+  corner.
+- The soft-decision pins enter the bottom edge at the mouth of the channel
+  between ``u_slice1`` and ``u_slice2``. Under the east strip, the port flops
+  were placed about 400 um from the pins and the top missed by 110 ps (run
+  ``top-1``); at the channel mouth the broadcast reaches T and every slice in
+  short hops.
 
 Clock plan
 ==========
