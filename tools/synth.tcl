@@ -46,7 +46,8 @@ set_clock_latency 1 [all_clocks]
 
 # SYNTHESIS
 set start [clock milliseconds]
-synthesize
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+synthesize -stages [file join $out_dir stages]
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 
 # NETLIST AND REPORTS

@@ -33,10 +33,21 @@ lint: build/lint/kit_cells.sv
 
 # SYNTHESIS
 # The stamp holds the content of the RTL, this script and the level's SDC.
-build/synth/%/netlist.v: $(STAMPS)/synth-%.sha $(GRADE_DIR)/grade.tcl
-	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl $* $(@D) $(SYNTH_THREADS) $(GRADE_DIR) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+# A result whose content is unchanged keeps its date, so the layout is not redone for nothing.
+build/synth/%/.done: $(STAMPS)/synth-%.sha $(GRADE_DIR)/grade.tcl
+	rm -rf $(@D).new
+	mkdir -p $(@D).new $(@D)
+	$(GATESYN) tools/synth.tcl $* $(@D).new $(SYNTH_THREADS) $(GRADE_DIR) > $(@D).new/synth.log 2>&1 || (tail -20 $(@D).new/synth.log; exit 1)
+	rm -rf $(@D)/stages
+	mv $(@D).new/stages $(@D)/stages
+	for file in $(@D).new/*; do cmp -s $$file $(@D)/$${file##*/} || cp $$file $(@D)/; done
+	rm -rf $(@D).new
 	cat $(@D)/cells.txt
+	touch $@
+
+build/synth/%/netlist.v: build/synth/%/.done ;
+
+.PRECIOUS: build/synth/%/.done
 
 .PHONY: synth-slice synth-top
 synth-slice: build/synth/npa_slice/netlist.v
