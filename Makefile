@@ -40,6 +40,7 @@ grade: $(GRADE_DIR)/.done
 include tools/tools.mk
 include flow/flow.mk
 include tests/checks.mk
+include tools/equiv.mk
 
 # SYNTHESIS INPUTS
 $(eval $(call content_stamp,synth-npa_slice,$(RTL_FILES) tools/synth.tcl constraints/npa_slice_func.sdc))
