@@ -89,6 +89,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-test
 	$(MAKE) check-scan-shift check-vt-mix check-own-tests
+	$(MAKE) equiv equiv-test
 	$(MAKE) early
 
 .PHONY: help
