@@ -57,7 +57,8 @@
   "model": "model/npa_model.py",
   "macros": [
     {"name": "fakeram7_256x32", "model": ["tb/models/fakeram7_256x32.sv"]},
-    {"name": "fakeram_256x64", "model": ["tb/models/fakeram_256x64.sv"]}
+    {"name": "fakeram_256x64", "model": ["tb/models/fakeram_256x64.sv"]},
+    {"name": "npa_slice"}
   ],
   "platform": "asap7",
   "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/npa_top_func.sdc"]},

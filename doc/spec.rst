@@ -614,7 +614,8 @@ reset synchronizers, which ``scan_mode`` bypasses to the reset pins, so the
 tester holds both resets high during shift. Chains hold at most 400 flops and
 each stays within one clock domain. They are stitched by location after the
 first global placement. The chain counts are set from the first synthesis and
-start at 28 a slice and 8 in the top (120 chain inputs at the top). The clock
+are 28 a slice and 18 in the top (130 chain inputs at the top). The first
+placement needed 18 to keep the top's 6,250 flops within 400 a chain. The clock
 gates' test enable is ``scan_en``. Shift runs at 200 MHz on both clocks.
 
 Grade

@@ -29,9 +29,47 @@ name = "shift"
 sdc = ["constraints/npa_top_shift.sdc"]
 
 [[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_reg_sync.stages", "u_core_rst_sync.stages"]
+modes = ["func"]
+reason = "asynchronous reset pin; it asserts at once and is released through a three-stage synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_core_sync.stages", "u_reg_rst_sync.stages"]
+modes = ["func"]
+reason = "asynchronous reset pin; it asserts at once and is released through a three-stage synchronizer in each clock domain"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n", "reg_rst_n"]
-reason = "asynchronous reset pins, each with its own synchronizer in both clock domains"
+from = ["u_regs.ack_level", "u_regs.request_level"]
+reason = "four-phase request and acknowledge levels of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_we", "u_regs.held_addr", "u_regs.held_wdata"]
+to = ["u_regs.op_we", "u_regs.op_addr", "u_regs.op_wdata"]
+reason = "held while the request level is high; the core takes them only on accepting the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.result_data"]
+to = ["u_regs.reg_rdata"]
+reason = "held by the core until the request falls; the register side takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "reset assertion: the pin clears its synchronizers at once, so their last stage passes the assertion to the synchronous resets of every flop behind them; the reset lasts at least 64 core_clk cycles, so every flop settles into reset, and the release is synchronous"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.port_wdata"]
+to = ["scan_out"]
+reason = "end of the register-clock scan chain; in functional mode the scan output is not used"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
