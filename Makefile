@@ -41,6 +41,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/checks.mk
 include tools/equiv.mk
+include scripts/layout_checks.mk
 
 # SYNTHESIS INPUTS
 $(eval $(call content_stamp,synth-npa_slice,$(RTL_FILES) tools/synth.tcl constraints/npa_slice_func.sdc))
