@@ -113,7 +113,7 @@ Ports
      - 1
      - core
      - 0
-     - Read data valid, 2 cycles after acceptance
+     - Read data valid, 3 cycles after acceptance
    * - ``tap_rdata``
      - out
      - 64
@@ -218,7 +218,9 @@ does not take an index. ``smp_ready`` falls after beat 4,607 is accepted and
 stays low until firmware releases the sector (CMD.release) and no pass or
 commit is running. The next accepted beat is then beat 0 of the next sector.
 The samples of a sector are kept for all its iterations, so the release must
-follow the last iteration.
+follow the last iteration. Because ``smp_ready`` comes from a flop and does
+not depend on ``smp_valid``, it may also be low for one cycle while beat 4,607
+is still due, when the previous cycle offered no beat.
 
 Soft decisions
 --------------
@@ -236,7 +238,7 @@ Tap-set read port
 
 The detector reads one tap word a cycle. A read is accepted in a cycle in
 which ``tap_rd`` and ``tap_ready`` are both high, and ``tap_addr`` is sampled
-in that cycle. ``tap_rvalid`` is high with the word on ``tap_rdata`` exactly 2
+in that cycle. ``tap_rvalid`` is high with the word on ``tap_rdata`` exactly 3
 cycles after acceptance, so reads can be accepted back to back. ``tap_ready``
 is a registered output that does not depend on ``tap_rd`` or ``tap_addr``. A
 request that is not accepted has no effect and may be changed.

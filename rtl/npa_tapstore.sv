@@ -98,9 +98,45 @@ module npa_tapstore
     end
   end
 
+  // EXECUTE STAGE
+  // Commands reach the macros one cycle after the command stage, and a detector read one
+  // cycle after its acceptance, so both tap port inputs land in flops. tap_ready announces a
+  // free command stage, which is a free execute stage one cycle later.
+  logic        ex_valid;
+  logic        ex_we;
+  logic [9:0]  ex_addr;
+  logic [63:0] ex_wdata;
+  logic        ex_commit;
+  logic        ex_load;
+  logic        det_rd;
+  logic        det_ready;
+  logic        det_valid;
+  logic [9:0]  det_addr;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ex_valid <= 1'b0;
+      det_rd <= 1'b0;
+      det_ready <= 1'b0;
+    end else begin
+      ex_valid <= cmd_valid;
+      det_rd <= tap_rd;
+      det_ready <= tap_ready;
+    end
+  end
+
+  assign det_valid = det_rd && det_ready;
+
+  always_ff @(posedge core_clk) begin
+    ex_we <= cmd_we;
+    ex_addr <= cmd_addr;
+    ex_wdata <= cmd_wdata;
+    ex_commit <= cmd_commit;
+    ex_load <= cmd_load;
+    det_addr <= tap_addr;
+  end
+
   // MACROS
-  // A detector read drives the macro pins straight from the port, so the macro's own input
-  // register is the port flop and the data returns two cycles after acceptance.
   logic [3:0]       bank_ce;
   logic             bank_we;
   logic [7:0]       bank_addr;
@@ -108,16 +144,16 @@ module npa_tapstore
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      if (tap_ready) begin
-        bank_ce[m] = tap_rd && tap_addr[9:8] == 2'(m);
+      if (ex_valid) begin
+        bank_ce[m] = ex_addr[9:8] == 2'(m);
       end else begin
-        bank_ce[m] = cmd_valid && cmd_addr[9:8] == 2'(m);
+        bank_ce[m] = det_valid && det_addr[9:8] == 2'(m);
       end
     end
   end
 
-  assign bank_we = !tap_ready && cmd_we;
-  assign bank_addr = tap_ready ? tap_addr[7:0] : cmd_addr[7:0];
+  assign bank_we = ex_valid && ex_we;
+  assign bank_addr = ex_valid ? ex_addr[7:0] : det_addr[7:0];
 
   for (genvar m = 0; m < 4; m++) begin : g_bank
     npa_sram_256x64 u_sram (
@@ -125,7 +161,7 @@ module npa_tapstore
       .ce    (bank_ce[m]),
       .we    (bank_we),
       .addr  (bank_addr),
-      .wdata (cmd_wdata),
+      .wdata (ex_wdata),
       .rdata (bank_rdata[m])
     );
   end
@@ -143,15 +179,15 @@ module npa_tapstore
       read_load <= 1'b0;
       read_register <= 1'b0;
     end else begin
-      read_detector <= tap_ready && tap_rd;
-      read_load <= cmd_valid && cmd_load;
-      read_register <= cmd_valid && !cmd_commit && !cmd_load && !cmd_we;
+      read_detector <= det_valid;
+      read_load <= ex_valid && ex_load;
+      read_register <= ex_valid && !ex_commit && !ex_load && !ex_we;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    read_bank <= tap_ready ? tap_addr[9:8] : cmd_addr[9:8];
-    read_cond <= cmd_addr[3:0];
+    read_bank <= ex_valid ? ex_addr[9:8] : det_addr[9:8];
+    read_cond <= ex_addr[3:0];
   end
 
   always_ff @(posedge core_clk) begin
@@ -215,5 +251,6 @@ module npa_tapstore
 
   // CHECKS
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(wr_valid && ld_valid));
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(det_valid && ex_valid));
 
 endmodule

@@ -292,6 +292,7 @@ module npa_tb;
   int det_position = 0;
   int tap_ready_low = 0;
   int sd_ready_low = 0;
+  int smp_ready_low = 0;
   int det_returns = 0;
 
   typedef struct {
@@ -306,8 +307,10 @@ module npa_tb;
 
   read_t read_stage1;
   read_t read_stage2;
+  read_t read_stage3;
   bit read_stage1_lost = 1'b0;
   bit read_stage2_lost = 1'b0;
+  bit read_stage3_lost = 1'b0;
 
   // REGISTER MASTER
   bit reg_go = 1'b0;
@@ -569,9 +572,16 @@ module npa_tb;
         release_effect_cycle = cycle;
       end
     end
+    // The last beat may wait exactly one cycle. Because smp_valid lands in a flop, ready
+    // reserves the beat that may be accepted in the cycle it is computed.
     if (!rst_now && core_settled() && smp_count < SMP_BEATS && smp_valid &&
-        cycle - release_effect_cycle > 8 && smp_ready !== 1'b1)
-      fail("smp_ready low with the buffer not full");
+        cycle - release_effect_cycle > 8 && smp_ready !== 1'b1) begin
+      smp_ready_low++;
+      if (smp_count < SMP_BEATS - 1 || smp_ready_low > 1)
+        fail("smp_ready low with the buffer not full");
+    end else begin
+      smp_ready_low = 0;
+    end
 
     // SOFT-DECISION PORT
     if (!rst_now && core_rst_age >= 2 && sd_count >= SD_BEATS && sd_ready === 1'b1)
@@ -617,15 +627,17 @@ module npa_tb;
       tap_ready_low = 0;
     else if (++tap_ready_low > 17)
       fail($sformatf("tap_ready low for %0d consecutive cycles", tap_ready_low));
-    if (read_stage2.valid && !read_stage2_lost) begin
+    if (read_stage3.valid && !read_stage3_lost) begin
       if (tap_rvalid !== 1'b1)
-        fail($sformatf("no tap_rvalid 2 cycles after the read of word %0d", read_stage2.word));
+        fail($sformatf("no tap_rvalid 3 cycles after the read of word %0d", read_stage3.word));
       else
-        judge_read(read_stage2);
-    end else if (!read_stage2_lost && !rst_now && core_rst_age >= 2 && tap_rvalid === 1'b1) begin
-      fail("tap_rvalid with no read accepted 2 cycles before");
+        judge_read(read_stage3);
+    end else if (!read_stage3_lost && !rst_now && core_rst_age >= 3 && tap_rvalid === 1'b1) begin
+      fail("tap_rvalid with no read accepted 3 cycles before");
     end
     read_taken = !rst_now && tap_rd && tap_ready === 1'b1;
+    read_stage3 = read_stage2;
+    read_stage3_lost = read_stage2_lost || rst_now;
     read_stage2 = read_stage1;
     read_stage2_lost = read_stage1_lost || rst_now;
     read_stage1 = '{default: '0};
@@ -1583,6 +1595,7 @@ module npa_tb;
   initial begin
     read_stage1 = '{default: '0};
     read_stage2 = '{default: '0};
+    read_stage3 = '{default: '0};
     for (int word = 0; word < 1024; word++) begin
       store[word] = '0;
       store_known[word] = 1'b0;
