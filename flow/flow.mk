@@ -19,7 +19,7 @@ SLICE_VIEWS     = $(FLOW_WORK)/views/npa_slice
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(PNR) NUM_CORES=$(FLOW_CORES) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_VARS)
 
 SLICE_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/slice/config.mk) \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
@@ -65,9 +65,10 @@ SLICE_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorp
   flow/scan_stitch.tcl:3_1_place_gp_skip_io.odb flow/slice/pins.tcl:3_2_place_iop.odb \
   flow/place_repair.tcl:3_5_place_dp.odb
 TOP_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorplan.odb flow/top/outline.tcl:2_2_floorplan_macro.odb \
+  flow/top/macros.tcl:2_2_floorplan_macro.odb \
   flow/tapcell.tcl:2_3_floorplan_tapcell.odb flow/scan_stitch.tcl:3_1_place_gp_skip_io.odb \
-  flow/top/pins.tcl:3_2_place_iop.odb \
-  flow/place_repair.tcl:3_5_place_dp.odb
+  flow/top/pins.tcl:3_2_place_iop.odb flow/top_place_post.tcl:3_3_place_gp.odb \
+  flow/place_repair.tcl:3_5_place_dp.odb flow/top_cts_pre.tcl:4_1_cts.odb flow/top_cts_post.tcl:4_1_cts.odb
 
 define redo_after_hooks
 	@for pair in $(2); do \
@@ -86,16 +87,48 @@ place-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(SLICE_MAKE) place
 	$(SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_place_paths
 
-# Each corner's timing view comes from a session of its own, and from the SDC
-# without its driving cells, which would otherwise be counted into every arc.
-# A view is copied over the kept one only when it changed, since the top's
-# floorplan depends on the views and would otherwise be redone every time.
-views-slice: place-slice
+# Clock tree and routing from the placed slice, through GDS. The settings
+# file of these stages restarts the slice from its clock tree.
+SLICE_ROUTE_HOOKS = flow/slice/route.mk:4_1_cts.odb flow/slice/cts_setup.tcl:4_1_cts.odb \
+  flow/slice/cts_finish.tcl:4_1_cts.odb flow/slice/route_layers.tcl:5_1_grt.odb
+
+.PHONY: cts-slice grt-slice route-slice picture-slice-routed
+
+cts-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call redo_after_hooks,$(SLICE_RESULTS),$(SLICE_HOOKS) $(SLICE_ROUTE_HOOKS))
+	$(SLICE_MAKE) cts
+
+grt-slice: cts-slice
+	$(SLICE_MAKE) grt
+
+# Fillers only, of every Vt so that each gap matches its neighbours'
+# implant. They are given on the command line because the platform adds its
+# decaps to any list, and decaps carry M1 obstructions, which can break
+# spacing to wires that are already routed.
+SLICE_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+route-slice: grt-slice
+	$(SLICE_MAKE) FILL_CELLS="$(SLICE_FILL_CELLS)" finish
+	$(SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/slice/route_report.tcl) RUN_LOG_NAME_STEM=6_route_figures \
+	  REPORT_SDC=$(abspath $(SLICE_SDC))
+
+picture-slice-routed:
+	$(PICTURE_MAKE) DESIGN_CONFIG=$(abspath flow/slice/config.mk) run RUN_SCRIPT=$(abspath flow/slice/picture_routed.tcl) \
+	  RUN_LOG_NAME_STEM=picture_routed PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_FILE=$(abspath runs/npa_slice_routed.png)
+	convert runs/npa_slice_routed.png -resize 900x -colors 8 runs/npa_slice_routed.png
+
+# Each corner's timing view comes from a session of its own, from the routed
+# slice and from the SDC without its driving cells, which would otherwise be
+# counted into every arc. A view is copied over the kept one only when it
+# changed, since the top's floorplan depends on the views and would otherwise
+# be redone every time.
+views-slice: route-slice
 	mkdir -p $(SLICE_VIEWS)/new
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/new/npa_slice_views.sdc
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/slice/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_SDC=$(SLICE_VIEWS)/new/npa_slice_views.sdc VIEW_DIR=$(SLICE_VIEWS)/new || exit 1; \
+	    CORNERS=$$corner VIEW_SDC=$(SLICE_VIEWS)/new/npa_slice_views.sdc VIEW_DIR=$(SLICE_VIEWS)/new \
+	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' || exit 1; \
 	done
 	for file in $(SLICE_VIEWS)/new/*; do \
 	  cmp -s $$file $(SLICE_VIEWS)/$${file##*/} || cp $$file $(SLICE_VIEWS)/; \
@@ -110,6 +143,19 @@ place-top: views-slice $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call redo_after_hooks,$(TOP_RESULTS),$(TOP_HOOKS))
 	$(TOP_MAKE) place
 	$(TOP_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_place_paths
+
+# Clock tree, repair, global and detailed routing, fillers, the final report
+# and the GDS, which takes the slice's layout from the routed slice.
+.PHONY: route-top picture-top-routed
+route-top: place-top
+	$(call redo_after_hooks,$(TOP_RESULTS),$(TOP_HOOKS))
+	$(TOP_MAKE) cts route finish
+	$(TOP_MAKE) run RUN_SCRIPT=$(abspath flow/top_route_report.tcl) RUN_LOG_NAME_STEM=6_route_figures
+
+picture-top-routed:
+	$(PICTURE_MAKE) DESIGN_CONFIG=$(abspath flow/top/config.mk) SLICE_VIEWS=$(SLICE_VIEWS) run RUN_SCRIPT=$(abspath flow/top_routed_picture.tcl) \
+	  RUN_LOG_NAME_STEM=picture_routed PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_FILE=$(abspath runs/npa_top_routed.png)
+	convert runs/npa_top_routed.png -resize 900x -colors 16 runs/npa_top_routed.png
 
 # CHECKS
 check-floorplan:

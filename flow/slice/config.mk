@@ -32,6 +32,7 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_SAMPLE_PATTERN = *.u_smp.*
 export MACRO_SOFT_PATTERN   = *.u_sd.*
 export MACRO_PIN_CHANNEL    = 8.64
+export MACRO_ROW_GAP        = 1.08
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 # The macro placer would otherwise lay soft blockages over every strip beside
@@ -51,3 +52,8 @@ export SCAN_CHAIN_MAX  = 400
 export SCAN_CHAIN_ENDS = south
 export SCAN_SYNC_FIRST_STAGE = *sync*meta*
 export PLACE_DENSITY   = 0.64
+
+# CLOCK TREE, ROUTING AND VIEWS
+# Kept apart, so that a change there restarts the slice from its clock tree
+# rather than from synthesis.
+include $(dir $(DESIGN_CONFIG))route.mk

@@ -52,8 +52,12 @@ set layout [list \
   8 [expr {3 * $width + 2 * $channel}] 1 R0]
 set block_width [expr {5 * $width + 3 * $channel}]
 
+# The upper row stands a gap above the lower one. Abutted, the lowest pins of
+# the upper macros touch the obstructions of the macros below, and the
+# router can reach them only by shorting to those.
+set row_gap $::env(MACRO_ROW_GAP)
 foreach {bank offset row orient} $layout {
-  set y [expr {$core_y + $row * $height}]
+  set y [expr {$core_y + $row * ($height + $row_gap)}]
   place_macro -macro_name [[lindex $soft $bank] getName] \
     -location [list [expr {$core_x + $offset}] $y] -orientation $orient
   set mirrored [expr {$orient eq "MY" ? "R0" : "MY"}]

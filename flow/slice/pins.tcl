@@ -1,5 +1,4 @@
 # PORT GROUPS
-# Run after macro placement, so that the scan pins can keep clear of the SRAMs.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,12 +35,8 @@ set east [ports_matching $block {upd_* cfg_*}]
 set_io_pin_constraint -pin_names $east -region right:[expr {$height / 2}]-[expr {$height - 2}]
 
 # SOUTH EDGE
-# Scan pins sit east of the SRAM rows, which take the west part of the south edge.
-set rows_end 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set rows_end [expr {max($rows_end, [[$inst getBBox] xMax] / double($dbu))}]
-  }
-}
+# Scan pins may sit anywhere along the south edge, under the SRAM rows too,
+# since the macros leave M5 free. A chain over the SRAMs ends just above
+# them, and its pins then lie straight below it rather than 100 um away.
 set south [ports_matching $block {scan_*}]
-set_io_pin_constraint -pin_names $south -region bottom:[expr {$rows_end + 2}]-[expr {$width - 2}]
+set_io_pin_constraint -pin_names $south -region bottom:2-[expr {$width - 2}]

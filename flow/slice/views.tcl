@@ -1,14 +1,17 @@
 # SLICE VIEWS
-# One corner a session. VIEW_SDC is the slice's SDC without set_driving_cell.
+# One corner a session, from the routed slice and its extracted parasitics.
+# VIEW_SDC is the slice's SDC without set_driving_cell.
 
 set corner $::env(CORNERS)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # The top times the slice's clock tree from the view, so no source latency
 # goes into the arcs.

@@ -29,8 +29,10 @@ export IO_PLACER_H     = M4
 # of the channel between slices 1 and 2.
 export IO_PLACER_V     = M5 M7
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+# Clock trunks route on M6 and M7 alone. The range binds only clock nets that
+# reach no register or macro clock pin, so leaf nets keep the signal layers.
+export MIN_CLK_ROUTING_LAYER = M6
 
 # MACROS
 # Strips and channels around the slices, in um.
@@ -56,9 +58,28 @@ export PDN_TCL         = $(DESIGN_DIR)/pdn.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAIN_MAX  = 400
 # The top's own chains leave on the top edge, over the top region.
 export SCAN_CHAIN_ENDS = north
 export SCAN_SYNC_FIRST_STAGE = *sync*meta*
 export PLACE_DENSITY   = 0.60
+
+# CLOCK TREE
+# The tree is built without the tap store's clock pins, which join the
+# register tree afterwards, and timing is repaired only once the port
+# budgets have been moved onto the built tree.
+export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+export CTS_SDC_FILES = $(RESULTS_DIR)/1_2_yosys.sdc $(FLOW_SCRIPTS)/scan_free.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -distance_between_buffers 50 \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+export HOLD_SLACK_MARGIN = 15
+
+# FINISH
+# The slices' layout comes from the routed slice. Without it the merge stops.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_pre.tcl
+export ADDITIONAL_GDS = $(WORK_HOME)/results/$(PLATFORM)/npa_slice/base/6_final.gds

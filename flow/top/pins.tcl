@@ -45,13 +45,14 @@ set c $::env(SLICE_CHANNEL)
 set cb $::env(SLICE_BACKBONE)
 
 # LEFT EDGE
-# Samples enter at the backbone, the register port higher up, next to the
-# top strip that leads to the top region.
+# Samples enter at the backbone. The register port sits at the top corner,
+# so that its wires take the top strip to the top region. Lower down they
+# would take the backbone, which the broadcasts already fill.
 set backbone_y [expr {$g + $b + $cb / 2}]
 set_io_pin_constraint -pin_names [ports_matching $block {smp_* core_rst_n}] \
   -region left:[expr {$backbone_y - 50}]-[expr {$backbone_y + 50}]
 set_io_pin_constraint -pin_names [ports_matching $block {reg_*}] \
-  -region left:[expr {$height - 80}]-[expr {$height - 2}]
+  -region left:[expr {$height - 20}]-[expr {$height - 2}]
 
 # BOTTOM EDGE
 # Soft decisions enter at the mouth of the channel between slices 1 and 2,
@@ -107,18 +108,43 @@ foreach name [ports_matching $block {scan_*}] {
 set_io_pin_constraint -pin_names $own_scan -region top:[expr {$s + $a + 2}]-[expr {$notch_x - 2}]
 
 # TAP-SET READ PORT
-# Pins go on the notch's two inner edges, in order outward from the inner
-# corner, half on each edge.
-set tap [lsort -dictionary [ports_matching $block {tap_*}]]
-set step 0.576
-set half [expr {([llength $tap] + 1) / 2}]
-set offset 2.0
-foreach name [lrange $tap 0 [expr {$half - 1}]] {
-  place_pin -pin_name $name -layer [lindex $::env(IO_PLACER_V) 0] -location [list [expr {$notch_x + $offset}] $notch_y]
-  set offset [expr {$offset + $step}]
+# Pins go on the notch's two inner edges, outward from the inner corner. The
+# read request and address, which reach the tap store's macros within the
+# cycle, come first on the west-facing edge, next to the store, and the read
+# data follow them. The other outputs take the lower edge, since the strip
+# under the notch is full of the broadcasts and update buses.
+#
+# Each pin stands on a track of its layer, where the router can reach it. The
+# router takes the notch for an obstruction and wants 0.1 um between it and
+# a pin, so each pin is 0.07 um long and kept 0.1 um inside the edge.
+proc next_track {block layer_name along value} {
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  set dbu [$block getDbUnitsPerMicron]
+  set target [expr {round($value * $dbu)}]
+  set tracks [expr {$along eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  foreach track $tracks {
+    if {$track >= $target} {
+      return [expr {$track / double($dbu)}]
+    }
+  }
+  error "no $layer_name track beyond $value"
 }
+
+set tap [lsort -dictionary [ports_matching $block {tap_*}]]
+set west_facing [concat [lsearch -all -inline -regexp $tap {^tap_(rd|addr)(\[|$)}] \
+  [lsearch -all -inline -regexp $tap {^tap_rdata}]]
+set lower [lsearch -all -inline -not -regexp $tap {^tap_(rd|addr|rdata)(\[|$)}]
+set layer [lindex $::env(IO_PLACER_V) 0]
 set offset 2.0
-foreach name [lrange $tap $half end] {
-  place_pin -pin_name $name -layer [lindex $::env(IO_PLACER_H) 0] -location [list $notch_x [expr {$notch_y + $offset}]]
-  set offset [expr {$offset + $step}]
+foreach name $lower {
+  set x [next_track $block $layer x [expr {$notch_x + $offset}]]
+  place_pin -pin_name $name -layer $layer -location [list $x [expr {$notch_y - 0.135}]] -pin_size {0.024 0.07}
+  set offset [expr {$x - $notch_x + 0.576}]
+}
+set layer [lindex $::env(IO_PLACER_H) 0]
+set offset 2.0
+foreach name $west_facing {
+  set y [next_track $block $layer y [expr {$notch_y + $offset}]]
+  place_pin -pin_name $name -layer $layer -location [list [expr {$notch_x - 0.135}] $y] -pin_size {0.07 0.024}
+  set offset [expr {$y - $notch_y + 0.336}]
 }

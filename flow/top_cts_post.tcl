@@ -1,0 +1,128 @@
+set block [ord::get_db_block]
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# TRUNK AND LEAF NETS
+# A trunk net drives only repeaters of the tree.
+proc clock_nets {block port} {
+  set root [[$block findBTerm $port] getNet]
+  set found {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        set trunk 0
+      }
+    }
+    dict set found [$net getName] $trunk
+  }
+  return $found
+}
+
+# SRAM CLOCK PINS
+# Each tap-store macro gets its own buffer, fed from the leaf net with a
+# register clock pin closest to the macro's and standing halfway between the
+# two. The macro's clock pin takes 25 fF. Hung on a leaf net directly, it broke
+# the clock slew limit, and so did the buffer's input when it was fed from
+# ahead of the leaf drivers, or from far along a leaf net.
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set tree {}
+foreach entry $::sram_clock_pins {
+  set root_name [lindex $entry 1]
+  if {![dict exists $tree $root_name]} {
+    dict set tree $root_name [clock_nets $block $root_name]
+  }
+}
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry pin root_name
+  set pin_box [$pin getBBox]
+  set best ""
+  set best_distance 1e30
+  dict for {name trunk} [dict get $tree $root_name] {
+    if {$trunk} {
+      continue
+    }
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+          set best_x [expr {([$box xCenter] + [$pin_box xCenter]) / 2}]
+          set best_y [expr {([$box yCenter] + [$pin_box yCenter]) / 2}]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net of $root_name for [[$pin getInst] getName]"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$index"]
+  $buffer setLocation $best_x $best_y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block "sram_clk_$index"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  $buffer setDoNotTouch 1
+  puts "clock tree: [[$pin getInst] getName] behind sram_clkbuf_$index on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  incr index
+}
+global_connect
+detailed_placement
+
+# PORT BUDGETS ON THE BUILT TREE
+# The SDC counts port delays from the mean clock arrival at the registers,
+# which exists only now.
+set ::clock_tree_built 1
+foreach file $::env(CTS_SDC_FILES) {
+  source $file
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# TRUNK RULE
+# Every clock net above the leaf drivers gets double width and spacing.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunks 0
+set leaves 0
+foreach port {core_clk reg_clk} {
+  dict for {name trunk} [clock_nets $block $port] {
+    if {$trunk} {
+      assign_ndr -ndr clock_trunk -net $name
+      incr trunks
+    } else {
+      incr leaves
+    }
+  }
+}
+puts "clock tree: $trunks trunk nets, $leaves leaf nets"
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -1,0 +1,13 @@
+# ROUTED PICTURE
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Signal and clock wires only. The supply grid would cover the rest.
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE_FILE)
