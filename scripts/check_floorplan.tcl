@@ -203,7 +203,7 @@ proc check_slice_floorplan {block core} {
     }
     regexp {(\d+)\D*$} [regsub {u_macro$} $name ""] -> bank
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    set row_y [expr {$bank < 5 ? $lower_y : $lower_y + ($y1 - $y0)}]
+    set row_y [expr {$bank < 5 ? $lower_y : $lower_y + ($y1 - $y0) + $::env(MACRO_ROW_GAP)}]
     if {![close_to $y0 $row_y]} {
       lappend problems "$buffer bank $bank at y $y0, row at $row_y"
     }
@@ -325,8 +325,8 @@ proc check_top_floorplan {block core die} {
       set good [expr {$edge eq "bottom"}]
     } elseif {[regexp {^tap_} $name]} {
       lassign [pin_centre $bterm] x y
-      set on_lower [expr {[close_to $y $notch_y] && $x >= $notch_x && $x <= $notch_x + 30.0}]
-      set on_inner [expr {[close_to $x $notch_x] && $y >= $notch_y && $y <= $notch_y + 30.0}]
+      set on_lower [expr {abs($y - $notch_y) < 0.2 && $x >= $notch_x && $x <= $notch_x + 30.0}]
+      set on_inner [expr {abs($x - $notch_x) < 0.2 && $y >= $notch_y && $y <= $notch_y + 30.0}]
       set good [expr {$on_lower || $on_inner}]
       set edge "inner at [format {%.1f %.1f} $x $y]"
     } elseif {[regexp {^scan_} $name]} {
@@ -403,7 +403,7 @@ proc check_scan_chains {block} {
             set next [$inst findITerm [string map {scan_in scan_out} $pin]]
             break
           }
-          if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
               if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $seen} {
                 lappend frontier [$output getNet]
