@@ -19,3 +19,42 @@ top-5,2026-12-23,npa_top,placement,82b5d23,-337.0,-7921.1,,,,,,three sd stages h
 top-6,2026-12-23,npa_top,placement,82b5d23,-19.1,-43.9,9.0,3299,,,,sd pins at channel between slices 1 and 2
 top-7,2026-12-23,npa_top,placement,82b5d23,-276.9,-3083.7,6.2,1557,,,,views of place-7; scan_in into slices
 top-8,2026-12-23,npa_top,placement,82b5d23,-5.7,-8.9,8.7,1673,,45712,8588,ideal clocks; own cells and tap store; 18 chains max 361
+route-1,2026-12-23,npa_slice,cts,82b5d23,-72.1,-23815.0,0.6,,,,,LVT tree 362-370 ps; SRAMs on leaf nets; repair at default price
+route-2,2026-12-23,npa_slice,cts,82b5d23,-62.5,-17411.2,0.8,,,,,SLVT buffers; 40 um clusters; SRAM leaf buffers; 282-293 ps
+route-3,2026-12-23,npa_slice,global route,82b5d23,-26.2,-1574.0,0.4,0,,,,repair may spend 20% area per 1% period
+route-4,2026-12-23,npa_slice,global route,82b5d23,-26.8,-3141.3,-0.5,0,,,,input port registers one clock buffer later; dropped
+route-5,2026-12-23,npa_slice,global route,82b5d23,-26.1,-1397.1,0.8,0,,,,hold margin 4 ps
+route-6,2026-12-23,npa_slice,cts,82b5d23,-51.8,-10393.5,0.8,,,,,port registers moved to pins; dropped
+route-7,2026-12-23,npa_slice,detailed route,82b5d23,,,,0,12,,,SRAM row seam shorts on M4; trunk rule tapered; extraction stopped
+route-8,2026-12-23,npa_slice,global route,82b5d23,-79.9,-13665.3,,0,0,,,1.08 um SRAM row gap; trunk rule 0.12/0.16 um; scan chain end far from pins
+route-9,2026-12-23,npa_slice,final,82b5d23,-20.3,-1600.4,-9.6,0,0,,,scan pins along whole south edge; decaps slipped into fill
+route-10,2026-12-24,npa_slice,final,82b5d23,-25.3,-2831.9,-6.7,0,0,106446,,fillers of three Vts; SRAM feed slew 68.9 ps
+route-11,2026-12-24,npa_slice,final,82b5d23,-7.7,-148.4,-14.9,0,0,108864,,two SRAM buffers per feed net; feed slew 47.3 ps
+route-12,2026-12-24,npa_slice,final,82b5d23,-28.2,-4925.2,-3.0,0,0,106237,,SRAM pins left to the tree builder; gate output 40.5 ps
+route-13,2026-12-24,npa_slice,final,82b5d23,1.1,0.0,0.9,0,0,109615,19047,ICGx3 SLVT gate; sign-off hold FF -0.8 ps on bsmp_index[10]
+route-14,2026-12-24,npa_slice,final,82b5d23,3.4,0.0,0.0,0,0,105722,,skew bound 25 ps; sign-off hold FF -2.5 ps on 6 ends; dropped
+route-13r,2026-12-24,npa_slice,final,a04b09c,1.1,0.0,0.9,0,0,109615,19047,rebuilt from the committed scripts with the tool settings moved; views identical
+top-9,2026-12-23,npa_top,placement,82b5d23,-23.0,-90.6,,355,,,,register pins at top corner; tap store on notch line; placed views
+top-10,2026-12-23,npa_top,placement,82b5d23,-26.7,-89.9,,468,,,,tap read data on west-facing notch edge
+top-11,2026-12-23,npa_top,placement,82b5d23,-83.1,-845.1,,7,,,,slice 2 port stages held east of slice 2
+top-12,2026-12-23,npa_top,placement,82b5d23,-563.4,-16466.0,,,,,,slice 0/3 broadcast stages held in backbone; global route failed; discarded
+top-13,2026-12-24,npa_top,placement,82b5d23,-66.9,-488.9,,1,,,,route-11 floorplan; placed views
+top-14,2026-12-24,npa_top,placement,82b5d23,-33.8,-168.3,,2,,,,route-16 floorplan; slice routed views of 00:22
+troute-1,2026-12-23,npa_top,cts,82b5d23,-206.6,,,,,,,placed views; 37-level tree; 1189 ps clock slew at slice pins
+troute-2,2026-12-23,npa_top,global route,82b5d23,-147.0,,,70,,,,slice tree views; SRAM clock 112-187 ps
+troute-3,2026-12-23,npa_top,detailed route,82b5d23,-112.1,,,79,87,,,regions released; SRAM buffers; tap pins in notch
+troute-4,2026-12-23,npa_top,route,82b5d23,-49.3,-774.8,-13.0,92,0,,,tap pins 0.1 um inside notch; macro gap
+troute-5,2026-12-23,npa_top,route,82b5d23,-33.5,-478.3,-6.9,63,0,,,buffers every 50 um; SRAM fed ahead of leaves
+troute-6,2026-12-23,npa_top,route,82b5d23,-50.2,-675.6,-7.2,82,0,,,SRAM buffers halfway
+troute-7,2026-12-23,npa_top,route,82b5d23,-18.1,-137.8,-13.2,8,0,,,soft-decision port flops low in channel
+troute-8,2026-12-23,npa_top,route,82b5d23,-15.5,-234.4,-8.8,6,0,45801,,SRAM buffers on leaf nets
+troute-9,2026-12-24,npa_top,route,82b5d23,-7.6,-13.7,-25.5,7,0,,,interim routed views; tool-only slew/skew options dropped; clock 48.1 ps
+troute-10,2026-12-24,npa_top,route,82b5d23,-41.8,-317.0,-9.0,10,0,,,30 ps clock slew aim via constraints
+troute-11,2026-12-24,npa_top,route,82b5d23,-35.1,-260.0,-2.2,17,0,46467,,tap request/address on west-facing edge
+troute-12,2026-12-24,npa_top,route,82b5d23,-112.1,-13844.0,-8.4,14,0,49254,,route-top on placed views; clock 1211 ps at slice pins
+troute-13,2026-12-24,npa_top,route,82b5d23,-30.4,-380.0,-7.6,6,0,,,soft blockage at channel mouth
+troute-14,2026-12-24,npa_top,route,82b5d23,-15.7,-302.8,-6.6,38,0,,,wider blockage; discarded
+troute-15,2026-12-24,npa_top,route,82b5d23,5.3,0.0,-1.8,5,0,46809,,slice routed views; clock 44.1 ps at SRAM bank 3
+troute-16,2026-12-24,npa_top,route,82b5d23,-3.7,-3.7,-3.8,4,0,46646,,SRAM feed by nearest register clock pin; only failing ends tap_addr/tap_rd into SRAM pins
+troute-17,2026-12-24,npa_top,route,82b5d23,-32.0,-106.3,-1.5,3,0,,,hold margin 25 ps; discarded
+troute-18,2026-12-24,npa_top,route,bace50b,6.1,0.0,9.7,,0,,,tap port lands in flops ahead of the tap store; routed slice views in three corners
