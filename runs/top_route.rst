@@ -56,13 +56,13 @@ floorplan.
 Results
 -------
 
-``route-16`` is the final run: ``make route-top`` on the routed set, whose database, GDS
-and reports stand in build/flow. ``route-12`` is the same command with the scripts of that
+``troute-16`` is the final run: ``make route-top`` on the routed set, whose database, GDS
+and reports stand in build/flow. ``troute-12`` is the same command with the scripts of that
 time on the placed set, for comparison. Timing is at SS with the SDC's derates and
 uncertainty, and hold at SS and FF with the capture clock late-derated.
 
 ==================================  ==============  ==============  ==============
-Figure                              Limit           route-16        route-12
+Figure                              Limit           troute-16        troute-12
 ==================================  ==============  ==============  ==============
 Setup WNS / TNS at SS, ps           0               -3.7 / -3.7     -112.1 / -13,844
 Hold WNS at SS / FF, ps             0               +33.9 / -3.8    +3.8 / -8.4
@@ -81,7 +81,7 @@ top's flops, the tap store, and each slice's flops by its pin's arrival plus the
 internal latency. Without derates, the derated insertion in brackets. (2) Without taps,
 fillers and decap cells.
 
-Lines from ``6_route_figures.rpt`` of ``route-16``::
+Lines from ``6_route_figures.rpt`` of ``troute-16``::
 
     setup WNS slow, ps                 -3.7
     hold WNS fast, ps                  -3.8
@@ -94,7 +94,7 @@ One setup end and four hold ends fail, all of them the tap port's request and ad
 the tap-store macros: ``tap_addr[1]`` into bank 3 misses setup by 3.7 ps, ``tap_addr[7]``
 into bank 0 misses hold at FF by 3.8 ps. These inputs reach the macros within the cycle, and
 the four macros' clocks arrive within 13 ps of one another, so the window between the two
-checks is narrow. A hold margin of 25 ps in place of 15 ps (``route-17``) left hold at
+checks is narrow. A hold margin of 25 ps in place of 15 ps (``troute-17``) left hold at
 -1.5 ps and cost 28 ps of setup.
 
 The trunk enters at the core_clk pin at the mouth of the channel between slices 0 and 1,
@@ -105,7 +105,7 @@ that runs back west along the same strip. Every slice pin lies 13 buffers from t
 pin. The top's own flops lie 22 or 23 buffers deep, because the builder delays them to the
 slices' internal latency.
 
-Stage run times of ``route-16`` on six threads, in seconds: floorplan 6, placement 33,
+Stage run times of ``troute-16`` on six threads, in seconds: floorplan 6, placement 33,
 clock tree and repair 19, global routing and repair 18, detailed routing 9, fillers 2,
 final report 6. ``make route-top`` took 1 min 48 s from the placed top to the figures,
 GDS merge included.
@@ -124,8 +124,8 @@ top-9   register pins at the top corner, tap store on the notch    -23.0     -90
 top-10  tap read data on the west-facing notch edge                -26.7     -89.9     468 (445)
 top-11  slice 2's port stages held east of slice 2                 -83.1     -845.1    7 (7)
 top-12  broadcast stages of slices 0 and 3 held in the backbone    -563.4    -16,466   global route failed
-top-13  all of route-11's floorplan changes                        -66.9     -488.9    1 (1)
-top-14  route-16's floorplan, on the routed set                    -33.8     -168.3    2 (2)
+top-13  all of troute-11's floorplan changes                        -66.9     -488.9    1 (1)
+top-14  troute-16's floorplan, on the routed set                    -33.8     -168.3    2 (2)
 ======  =========================================================  ========  ========  ================
 
 Congestion of the placed top (``top-8`` to ``top-11``)
@@ -162,59 +162,59 @@ Clock tree and routing runs
 ========  =======  ==================================================  =======  =======  =======  ====
 Run       Views    Change                                              WNS, ps  TNS, ps  Hold FF  DRC
 ========  =======  ==================================================  =======  =======  =======  ====
-route-1   placed   first tree                                          -206.6
-route-2   tree     the same on the tree set                            -147.0
-route-3   tree     regions released, tap store buffers, pins on track  -112.1                     87
-route-4   tree     tap pins inside the notch, gap between macros       -49.3    -774.8   -13.0    0
-route-5   tree     buffers every 50 um, tap store fed ahead of leaves  -33.5    -478.3   -6.9     0
-route-6   tree     tap store buffers halfway to the macros             -50.2    -675.6   -7.2     0
-route-7   tree     soft-decision port flops low in their channel       -18.1    -137.8   -13.2    0
-route-8   tree     tap store buffers on the leaf nets                  -15.5    -234.4   -8.8     0
-route-9   interim  the tree builder's own slew and skew aims dropped   -7.6     -13.7    -25.5    0
-route-10  interim  slew aim of 30 ps set through the constraints       -41.8    -317.0   -9.0     0
-route-11  interim  tap request and address on the west-facing edge     -35.1    -260.0   -2.2     0
-route-12  placed   route-11's scripts, ``make route-top``              -112.1   -13,844  -8.4     0
-route-13  interim  soft blockage at the top of the channel             -30.4    -380.0   -7.6     0
-route-14  interim  the same blockage wider and up to the notch         -15.7    -302.8   -6.6     0
-route-15  routed   route-13's scripts, ``make route-top``              +5.3     0        -1.8     0
-route-16  routed   tap store fed from the nearest register clock pin   -3.7     -3.7     -3.8     0
-route-17  routed   hold margin of 25 ps                                -32.0    -106.3   -1.5     0
+troute-1   placed   first tree                                          -206.6
+troute-2   tree     the same on the tree set                            -147.0
+troute-3   tree     regions released, tap store buffers, pins on track  -112.1                     87
+troute-4   tree     tap pins inside the notch, gap between macros       -49.3    -774.8   -13.0    0
+troute-5   tree     buffers every 50 um, tap store fed ahead of leaves  -33.5    -478.3   -6.9     0
+troute-6   tree     tap store buffers halfway to the macros             -50.2    -675.6   -7.2     0
+troute-7   tree     soft-decision port flops low in their channel       -18.1    -137.8   -13.2    0
+troute-8   tree     tap store buffers on the leaf nets                  -15.5    -234.4   -8.8     0
+troute-9   interim  the tree builder's own slew and skew aims dropped   -7.6     -13.7    -25.5    0
+troute-10  interim  slew aim of 30 ps set through the constraints       -41.8    -317.0   -9.0     0
+troute-11  interim  tap request and address on the west-facing edge     -35.1    -260.0   -2.2     0
+troute-12  placed   troute-11's scripts, ``make route-top``              -112.1   -13,844  -8.4     0
+troute-13  interim  soft blockage at the top of the channel             -30.4    -380.0   -7.6     0
+troute-14  interim  the same blockage wider and up to the notch         -15.7    -302.8   -6.6     0
+troute-15  routed   troute-13's scripts, ``make route-top``              +5.3     0        -1.8     0
+troute-16  routed   tap store fed from the nearest register clock pin   -3.7     -3.7     -3.8     0
+troute-17  routed   hold margin of 25 ps                                -32.0    -106.3   -1.5     0
 ========  =======  ==================================================  =======  =======  =======  ====
 
-WNS and TNS are at SS and hold at FF, all in ps. ``route-1`` to ``route-3`` were stopped
+WNS and TNS are at SS and hold at FF, all in ps. ``troute-1`` to ``troute-3`` were stopped
 after the tree or the first detailed route, so their WNS is that of the repair after the
 tree and the other figures were not taken.
 
-Placed views and the tree (``route-1``)
+Placed views and the tree (``troute-1``)
     On the placed set the tree had 37 levels and 392 buffers, its latency ran from 692 ps to
     820 ps, and the clock at the slices' pins switched in 1,189 ps. Each of those pins
     stands for all of its slice's flops, 1,350 fF, and the builder delayed the top's flops
-    to match. With the tree set (``route-2``) the tree came to 23 levels and 246 ps to
-    593 ps. All later work used the tree and routed sets, and ``route-12`` shows that the
+    to match. With the tree set (``troute-2``) the tree came to 23 levels and 246 ps to
+    593 ps. All later work used the tree and routed sets, and ``troute-12`` shows that the
     placed set still gives a tree that fails the slew limit by 1.2 ns.
 
-Tap-store clocks (``route-2`` to ``route-8``, ``route-16``)
+Tap-store clocks (``troute-2`` to ``troute-8``, ``troute-16``)
     The builder puts macros on a tree of their own. The tap store's clock pins are
     therefore taken off the clock net before the tree and joined to it afterwards. Hung on
     the nearest leaf net, up to 60 um away, the macro's 25 fF clock pin switched in 112 ps
     to 187 ps. Each macro now has a buffer of its own, halfway between its clock pin and
     the leaf net that feeds it. Fed from the net ahead of the leaf drivers, which clocks
     the macros with the registers beside them, the buffer's input broke the limit instead
-    (42.8 ps in ``route-5``, 44.2 ps in ``route-7``), so the buffer sits on a leaf net. A
-    first try of ``route-8`` chained two macros behind another macro's buffer, since the
+    (42.8 ps in ``troute-5``, 44.2 ps in ``troute-7``), so the buffer sits on a leaf net. A
+    first try of ``troute-8`` chained two macros behind another macro's buffer, since the
     nearest leaf net was sought after that buffer was added. The leaf nets are now listed
     first. Chosen by the nearest leaf driver, the far end of a leaf net could still lie
-    40 um from the buffer, and in ``route-15`` bank 3's clock pin switched in 44.1 ps. The
+    40 um from the buffer, and in ``troute-15`` bank 3's clock pin switched in 44.1 ps. The
     feed is now the leaf net with a register clock pin closest to the macro's, which gave
-    36.6 ps at the worst pin of the tree (``route-16``).
+    36.6 ps at the worst pin of the tree (``troute-16``).
 
-Leaf drivers outside the regions (``route-2``)
+Leaf drivers outside the regions (``troute-2``)
     The regions that hold slice 2's port stages kept every later cell out, the leaf drivers
     of the clock too, which stood up to 100 um from their flops at the top and bottom ends
     of the east strip, and their flops saw 108 ps of clock slew. The regions are released
     after global placement, and the flops stay where they were placed.
 
-Tap pins in the notch (``route-3``, ``route-4``)
+Tap pins in the notch (``troute-3``, ``troute-4``)
     Global routing stopped on the 85 tap pins, which the floorplan had placed between
     tracks. Once on tracks, half of each pin lay in the notch, and the router counts the
     notch as an obstruction. It wanted 0.1 um between the pin and the notch's edge, and a
@@ -223,13 +223,13 @@ Tap pins in the notch (``route-3``, ``route-4``)
     (clk, ce_in, we_in) met the upper macros' first read data pin. The upper macros now
     stand one halo (1.08 um) higher, and detailed routing ends with no violation.
 
-Soft-decision port flops (``route-7``)
+Soft-decision port flops (``troute-7``)
     The soft-decision inputs failed by up to 50 ps, with their port flops placed up the
     channel between slices 1 and 2, 16 buffers from the pins. Held in the lowest
     60 um of the channel, they met, and the overflow at the end of global routing fell from
     82 to 8 tracks.
 
-Slew aim (``route-9``, ``route-10``)
+Slew aim (``troute-9``, ``troute-10``)
     The tree builder's own options for its slew and skew aim belong to the tool, so they
     were taken out of the settings. The tree then aimed at the SDC's 40 ps, and after
     routing one clock pin read 48 ps. The hook now sets a 30 ps clock-path limit for the
@@ -237,13 +237,13 @@ Slew aim (``route-9``, ``route-10``)
     -7.6 ps to -41.8 ps between these runs, most of it on the tap port's inputs, which is
     within what the repair varies by from run to run here.
 
-Tap port inputs (``route-11``)
+Tap port inputs (``troute-11``)
     The tap request and address reach the tap-store macros within the cycle, and with
     their pins on the lower notch edge they failed setup by 42 ps and hold at FF by 9 ps.
     On the west-facing edge, closest to the corner and to the store, they failed by 35 ps
     and 2 ps.
 
-Channel mouth (``route-13``, ``route-14``)
+Channel mouth (``troute-13``, ``troute-14``)
     The overflow left after global routing lay where the channel between slices 1 and 2
     meets the strip under the notch, on horizontal edges beside slice 1's north-east
     corner. A soft blockage over the top 40 um of the channel and the first 12 um of the
@@ -251,17 +251,17 @@ Channel mouth (``route-13``, ``route-14``)
     20 um wider on each side and as tall as the strip, it rose to 38 tracks, so we kept the
     smaller one.
 
-Slice's routed views (``route-15``, ``route-16``)
+Slice's routed views (``troute-15``, ``troute-16``)
     The slice's own routed views came with a new abstract and an internal latency of
     218 ps to 228 ps at SS, 85 ps less than the interim set. On them the top closed setup
-    (+5.3 ps) with the scripts of ``route-13``, and the scan and port paths that had failed
+    (+5.3 ps) with the scripts of ``troute-13``, and the scan and port paths that had failed
     on the interim set met. The remaining misses are the tap port and the overflow below.
 
 What fails and what was not checked
 -----------------------------------
 
-- Setup fails at SS by 3.7 ps and hold at FF by 3.8 ps in ``route-16``, on the tap request
-  and address into the tap-store macros, as described above. ``route-15`` met setup on the
+- Setup fails at SS by 3.7 ps and hold at FF by 3.8 ps in ``troute-16``, on the tap request
+  and address into the tap-store macros, as described above. ``troute-15`` met setup on the
   same views but broke the clock slew limit at bank 3. Each path goes from the port into
   the macros in one cycle, so a register there, or a wider budget, is for the RTL or the
   specification.
@@ -286,3 +286,21 @@ What fails and what was not checked
   run.
 - The platform has no metal fill rules, so the fill stage places filler and decap cells
   only. The GDS holds the routed slice's GDS as it stood at the time of the run.
+
+Tap port in flops (``troute-18``)
+---------------------------------
+
+The only failing ends of ``troute-16`` were ``tap_addr`` and ``tap_rd`` going straight
+into the tap-store SRAM pins within one cycle at the 35% input budget. The RTL now lands
+both in flops and passes every tap-store command through one execute stage, so read data
+returns 3 cycles after acceptance. The commit figure stays at 52 cycles. Rebuilt on the
+slice's routed views in all three corners (``make route-top``, 2 min 41 s from synthesis):
+
+=================  ==========  ==========
+Figure             troute-16   troute-18
+=================  ==========  ==========
+Setup WNS at SS    -3.7 ps     +6.1 ps
+Hold WNS at SS     +33.9 ps    +34.2 ps
+Hold WNS at FF     -3.8 ps     +9.7 ps
+Router DRC         0           0
+=================  ==========  ==========
