@@ -37,6 +37,9 @@ $(GRADE_DIR)/grade.tcl: $(GRADE_DIR)/.done
 .PHONY: grade
 grade: $(GRADE_DIR)/.done
 
+# The project's checks and the equivalence proof read the last stage of the flow.
+SCAN_STAGE := 6_final
+
 include tools/tools.mk
 include flow/flow.mk
 include tests/checks.mk
@@ -47,9 +50,15 @@ include scripts/layout_checks.mk
 $(eval $(call content_stamp,synth-npa_slice,$(RTL_FILES) tools/synth.tcl constraints/npa_slice_func.sdc))
 $(eval $(call content_stamp,synth-npa_top,$(RTL_FILES) tools/synth.tcl constraints/npa_top_func.sdc))
 
-.PHONY: synth place
+.PHONY: synth place route flow-gate
 synth: synth-slice synth-top
-place: place-slice views-slice place-top
+place: place-slice place-top
+route: route-slice views-slice route-top
+
+# Router DRC violations and negative slack of the last stage fail unless signoff/pending lists them.
+flow-gate:
+	python3 scripts/check_flow_gate.py signoff/pending npa_slice build/flow/reports/asap7/npa_slice/base \
+	  npa_top build/flow/reports/asap7/npa_top/base
 
 # FUNCTION
 .PHONY: bench bench-slice mutants model-test cases-test
@@ -71,6 +80,7 @@ model-test:
 .PHONY: test
 test: model-test check-reset-xsim
 	sh tests/grade_bad_input.sh
+	sh tests/flow_gate_bad_input.sh
 
 # EARLY SIGN-OFF
 .PHONY: early
@@ -84,15 +94,27 @@ ci:
 	signoff lock
 	$(MAKE) test
 	$(MAKE) mutants
-	$(MAKE) grade
-	$(MAKE) synth
+	$(MAKE) grade synth
 	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-test
+	$(MAKE) early
+	$(MAKE) route
+	$(MAKE) flow-gate
+	$(MAKE) check-floorplan check-floorplan-test
 	$(MAKE) check-scan-shift check-vt-mix check-own-tests
 	$(MAKE) equiv equiv-test
-	$(MAKE) early
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on each level and the
+# project's own checks. Each failure here is listed in signoff/pending until it is mended.
+.PHONY: signoff
+signoff:
+	$(MAKE) grade synth place route
+	status=0; \
+	signoff run signoff/npa_slice.toml -j 4 || status=1; \
+	signoff run signoff/npa_top.toml -j 4 || status=1; \
+	$(MAKE) -k check-reset-xsim check-scan-shift check-vt-mix check-layout equiv || status=1; \
+	exit $$status
 
 .PHONY: help
 help:
-	@echo "make grade | synth | place | bench | mutants | early | test | ci"
+	@echo "make grade | synth | place | route | bench | mutants | early | test | ci | signoff"

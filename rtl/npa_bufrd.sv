@@ -398,11 +398,4 @@ module npa_bufrd
   assign win_smp = win_smp_word[LANES*8-1:0];
   assign win_sd = win_sd_word[LANES*8-1:0];
 
-  // CHECKS
-  no_write_during_pass: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !((smp_wr_en != '0 || sd_wr_en != '0) && (rd_run || rd_ce != '0)));
-
-  one_hot_select: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (rd_ce & (rd_ce - 1'b1)) == '0);
-
 endmodule

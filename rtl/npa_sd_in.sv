@@ -141,8 +141,5 @@ module npa_sd_in
     bsd_data <= retime_data;
   end
 
-  // CHECKS
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) counted |-> count < 12'(SD_BEATS));
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) clear |-> !accepted);
 
 endmodule

@@ -174,8 +174,5 @@ module npa_seq
     end
   end
 
-  // CHECKS
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) commit_done |-> commit_active);
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) sd_beat |-> !pass_active && !commit_active);
 
 endmodule

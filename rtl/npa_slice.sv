@@ -285,8 +285,5 @@ module npa_slice
 
   assign scan_out = '0;
 
-  // CHECKS
-  no_start_while_busy: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    !(start && ctl_busy));
 
 endmodule

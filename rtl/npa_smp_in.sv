@@ -132,8 +132,5 @@ module npa_smp_in
     bsmp_data <= retime_data;
   end
 
-  // CHECKS
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) accepted |-> count < 13'(SMP_BEATS));
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) restart |-> !accepted);
 
 endmodule

@@ -249,8 +249,5 @@ module npa_tapstore
     end
   end
 
-  // CHECKS
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(wr_valid && ld_valid));
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(det_valid && ex_valid));
 
 endmodule

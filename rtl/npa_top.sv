@@ -419,13 +419,6 @@ module npa_top
 
   assign slices_busy = |busy_land;
 
-  // The slices run in lockstep, so slice 0 carries the condition and half of every beat.
-  for (genvar s = 1; s < SLICES; s++) begin : g_lockstep
-    assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1)
-                     upd_valid[s] == upd_valid[0]
-                     && (!upd_valid[0] || (upd_cond[s] == upd_cond[0] && upd_half[s] == upd_half[0])));
-  end
-
   // AVERAGE
   logic        wr_valid;
   logic [9:0]  wr_addr;

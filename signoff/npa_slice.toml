@@ -41,3 +41,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["upd_data[120]", "upd_data[121]", "upd_data[122]", "upd_data[123]", "upd_data[124]", "upd_data[125]", "upd_data[126]", "upd_data[127]"]
+reason = "the update beat carries at most three 40-bit values, so its top eight bits are zero in both beats"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no reset synchronizer to bypass; the port keeps the scan interface the same at both levels"
