@@ -63,3 +63,27 @@ Project checks on the same layouts
 
 Not run: the whole sign-off of the top (started after this record), the scan shift
 simulation and the equivalence proof on the routed netlists of this state.
+
+The top's whole run
+-------------------
+
+``signoff run signoff/npa_top.toml -j 4`` on the routed top of ``troute-18`` (RTL without
+the assertions) had reported these checks when this record was written, 24 minutes in:
+
+- Passed: lock, size, design, structure, crossings (9 entries), rtl, equiv, grid,
+  placement, parasitics, slack (45 of 45 items, every mode and corner), corners,
+  constrained, clocks, exceptions, sdc, coverage, power, bench, macros, routing, lvs and
+  gatesim (24 of 24, which also clears the slice's assertion failure for the slices as RTL).
+- Failed: electrical, with 5 data pins over 60 ps at SS (worst 89.7 ps at ``_18340_/A1``)
+  in both modes, and ir, with 4.15% on VDD and 4.16% on VSS against the top's 1.5% share,
+  at ``u_slice2``, the slice farthest from the M9 feed's dense part.
+- Not yet reported: drc, mutants, levels (which must fail while the slice has not passed),
+  goals and record.
+
+Lines from the report::
+
+    FAIL  electrical   11 of 13 items passed, 272 s
+            fail slew/func/SS: 5 pins over; worst _18340_/A1 0.08973 ns (at most 0.06)
+    PASS  slack        45 of 45 items passed, 273 s
+    FAIL  ir           0 of 2 items passed, 874 s
+            fail drop/VDD: 4.1521 % (at most 1.5), 29.1 mV at u_slice2 (484.974, 96.104)
