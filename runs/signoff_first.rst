@@ -77,8 +77,10 @@ the assertions) had reported these checks when this record was written, 24 minut
 - Failed: electrical, with 5 data pins over 60 ps at SS (worst 89.7 ps at ``_18340_/A1``)
   in both modes, and ir, with 4.15% on VDD and 4.16% on VSS against the top's 1.5% share,
   at ``u_slice2``, the slice farthest from the M9 feed's dense part.
-- Not yet reported: drc, mutants, levels (which must fail while the slice has not passed),
-  goals and record.
+- Mutants passed later in the same run (2,242 s).
+- Not reported: drc, levels (which must fail while the slice has not passed), goals and
+  record. The run was stopped after 37 minutes while the DRC deck ran, so it has no
+  verdict.
 
 Lines from the report::
 
