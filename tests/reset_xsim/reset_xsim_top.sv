@@ -167,15 +167,22 @@ module reset_xsim_top;
     if (read_data !== ID_VALUE)
       fail($sformatf("ID read 0x%08h", read_data));
 
+    // The read is accepted in the cycle whose falling edge sees tap_rd and tap_ready high.
+    // The interface description gives tap_rvalid exactly 3 cycles after that cycle: low at
+    // the next two falling edges, high at the third.
     @(negedge core_clk);
     tap_rd = 1'b1;
     tap_addr = 10'd5;
-    do @(posedge core_clk); while (tap_ready !== 1'b1);
-    @(negedge core_clk);
-    tap_rd = 1'b0;
+    while (tap_ready !== 1'b1) @(negedge core_clk);
     core_cycles(1);
+    tap_rd = 1'b0;
+    for (int cycle = 1; cycle < 3; cycle++) begin
+      if (tap_rvalid !== 1'b0)
+        fail($sformatf("tap_rvalid %b %0d cycles after the read was accepted, expected 0", tap_rvalid, cycle));
+      core_cycles(1);
+    end
     if (tap_rvalid !== 1'b1)
-      fail("no tap_rvalid two cycles after the read was accepted");
+      fail("no tap_rvalid 3 cycles after the read was accepted");
 
     smp_valid = 1'b1;
     smp_data = 64'h0102_0304_0506_0708;
