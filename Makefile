@@ -68,9 +68,10 @@ bench:
 bench-slice:
 	signoff run signoff/npa_slice.toml --only lock,design,bench --out build/signoff/bench_slice
 
+# Line and branch coverage of the benches is judged with the mutants, in CI too.
 mutants:
-	signoff run signoff/npa_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mutants_slice
-	signoff run signoff/npa_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mutants_top
+	signoff run signoff/npa_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mutants_slice
+	signoff run signoff/npa_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mutants_top
 
 model-test:
 	python3 model/test_model.py
