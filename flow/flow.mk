@@ -31,49 +31,67 @@ TOP_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/top/config.mk) \
 .PHONY: floorplan-slice place-slice views-slice floorplan-top place-top \
         check-floorplan check-floorplan-test pictures
 
+# CONTENT STAMPS OF THE SETTINGS
+# The settings files and SDCs are tracked by content, so that a fresh checkout
+# over a kept build/ redoes nothing whose inputs are unchanged.
+$(eval $(call content_stamp,flow-slice-config,flow/slice/config.mk))
+$(eval $(call content_stamp,flow-slice-sdc,$(SLICE_SDC)))
+$(eval $(call content_stamp,flow-top-config,flow/top/config.mk))
+$(eval $(call content_stamp,flow-top-sdc,$(TOP_SDC)))
+
 # NETLIST HAND-OVER
 # A new netlist, SDC or settings file restarts the level from its first
 # database, since the stock flow does not track the settings file.
 # The layout is timed with scan_en free. Held at 0, it makes every SI pin
 # unobservable, and timing repair then rewires the chains. The scan flop swap
 # reads flow/scan_free.sdc, which says how scan_en is timed instead.
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) flow/slice/config.mk
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(STAMPS)/flow-slice-config.sha
 	mkdir -p $(@D)
 	rm -f $(SLICE_RESULTS)/1_synth.odb
 	cp $< $@
 
-$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(STAMPS)/flow-slice-sdc.sha
 	mkdir -p $(@D)
 	rm -f $(SLICE_RESULTS)/1_synth.odb
-	grep -v 'set_case_analysis .*scan_en' $< > $@
+	grep -v 'set_case_analysis .*scan_en' $(SLICE_SDC) > $@
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) flow/top/config.mk
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(STAMPS)/flow-top-config.sha
 	mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/1_synth.odb
 	cp $< $@
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.sdc: $(STAMPS)/flow-top-sdc.sha
 	mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/1_synth.odb
-	grep -v 'set_case_analysis .*scan_en' $< > $@
+	grep -v 'set_case_analysis .*scan_en' $(TOP_SDC) > $@
 
 # UNTRACKED HOOKS
-# The stock flow does not track these hook scripts. One that is newer than
-# the database of its stage removes that database, so the flow redoes the
-# stage and all that follow it.
+# The stock flow does not track these hook scripts. Each hook's content hash
+# is kept in the results folder; a hook whose content changed since the last
+# run removes the database of its stage, so the flow redoes the stage and all
+# that follow it. A results folder with no hash yet (a new build) starts the
+# record.
 SLICE_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorplan.odb flow/tapcell.tcl:2_3_floorplan_tapcell.odb \
+  flow/slice/pdn.tcl:2_4_floorplan_pdn.odb flow/slice/macros.tcl:2_2_floorplan_macro.odb \
   flow/scan_stitch.tcl:3_1_place_gp_skip_io.odb flow/slice/pins.tcl:3_2_place_iop.odb \
   flow/place_repair.tcl:3_5_place_dp.odb
 TOP_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorplan.odb flow/top/outline.tcl:2_2_floorplan_macro.odb \
-  flow/top/macros.tcl:2_2_floorplan_macro.odb \
+  flow/top/macros.tcl:2_2_floorplan_macro.odb flow/top/pdn.tcl:2_4_floorplan_pdn.odb \
   flow/tapcell.tcl:2_3_floorplan_tapcell.odb flow/scan_stitch.tcl:3_1_place_gp_skip_io.odb \
   flow/top/pins.tcl:3_2_place_iop.odb flow/top_place_post.tcl:3_3_place_gp.odb \
-  flow/place_repair.tcl:3_5_place_dp.odb flow/top_cts_pre.tcl:4_1_cts.odb flow/top_cts_post.tcl:4_1_cts.odb
+  flow/place_repair.tcl:3_5_place_dp.odb flow/top_cts_pre.tcl:4_1_cts.odb flow/top_cts_post.tcl:4_1_cts.odb \
+  flow/top_final_pre.tcl:6_final.odb
 
 define redo_after_hooks
+	@mkdir -p $(1)/.hooks
 	@for pair in $(2); do \
 	  hook=$${pair%%:*}; stage=$(1)/$${pair##*:}; \
-	  if [ -f $$stage ] && [ $$hook -nt $$stage ]; then echo "$$hook changed, redoing $$stage"; rm -f $$stage; fi; \
+	  stamp=$(1)/.hooks/$$(echo $$pair | tr '/:' '__').sha; \
+	  sum=$$(sha256sum < $$hook) || exit 1; \
+	  if [ -f $$stamp ] && [ "$$(cat $$stamp)" != "$$sum" ] && [ -f $$stage ]; then \
+	    echo "$$hook changed, redoing $$stage"; rm -f $$stage; \
+	  fi; \
+	  echo "$$sum" > $$stamp; \
 	done
 endef
 
@@ -89,7 +107,7 @@ place-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 
 # Clock tree and routing from the placed slice, through GDS. The settings
 # file of these stages restarts the slice from its clock tree.
-SLICE_ROUTE_HOOKS = flow/slice/route.mk:4_1_cts.odb flow/slice/cts_setup.tcl:4_1_cts.odb \
+SLICE_ROUTE_HOOKS = flow/slice/route.mk:4_1_cts.odb flow/slice/cts_setup.tcl:4_1_cts.odb $(PNR_CTS_HOOK):4_1_cts.odb \
   flow/slice/cts_finish.tcl:4_1_cts.odb flow/slice/route_layers.tcl:5_1_grt.odb
 
 .PHONY: cts-slice grt-slice route-slice picture-slice-routed
