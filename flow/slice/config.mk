@@ -57,3 +57,4 @@ export PLACE_DENSITY   = 0.64
 # Kept apart, so that a change there restarts the slice from its clock tree
 # rather than from synthesis.
 include $(dir $(DESIGN_CONFIG))route.mk
+include $(dir $(DESIGN_CONFIG))eco.mk

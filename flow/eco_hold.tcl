@@ -1,0 +1,159 @@
+# HOLD ECO ON THE ROUTED DATABASE
+# Runs after detailed routing. Timing repair after the tree reads port
+# budgets from the tree's mean arrival on placement parasitics; once routed,
+# the mean arrival and the wires move by a few ps. Here the routed wires are
+# extracted, the SDC is read again on them, and each end with less hold slack
+# than ECO_HOLD_MARGIN (ps) at any corner gets a buffer ahead of its pin,
+# provided that its setup slack can pay for it. Only the new cells move, and
+# only the nets that they touch are routed again.
+#
+# The routed database before the ECO is kept as 5_2_route_pre_eco.odb, and
+# the ECO's own report as 5_2_route_eco.rpt.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+set eco_report [open $::env(REPORTS_DIR)/5_2_route_eco.rpt w]
+
+proc eco_say {text} {
+  upvar eco_report eco_report
+  puts "eco: $text"
+  puts $eco_report $text
+}
+
+# Parasitics reach timing through a SPEF, one reading for each corner.
+proc eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc eco_slacks {when} {
+  upvar eco_report eco_report
+  foreach corner $::env(CORNERS) {
+    eco_say "$when, $corner corner: setup [format %.1f [worst_slack -max -corner $corner]] ps,\
+      hold [format %.1f [worst_slack -min -corner $corner]] ps"
+    foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 10 \
+                    -endpoint_path_count 1 -slack_max 0] {
+      eco_say "  setup [format %.1f [get_property $path slack]] ps:\
+        [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    }
+  }
+}
+
+# TIMING ON THE EXTRACTED WIRES
+# The wires come first: the SDC places its port budgets at the mean clock
+# arrival, which moves by a few ps once the wires are known.
+define_process_corner -ext_model_index 0 X
+set_propagated_clock [all_clocks]
+eco_extract 5_2_route_eco_before
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+eco_slacks "routed"
+
+# ENDS TO MEND
+# An end is taken once, at the worst of the corners, and only if its setup
+# slack at every corner exceeds ECO_SETUP_RESERVE (ps), what a buffer costs
+# there with room to spare.
+set margin $::env(ECO_HOLD_MARGIN)
+set reserve $::env(ECO_SETUP_RESERVE)
+set ends [dict create]
+foreach corner $::env(CORNERS) {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set slack [get_property $path slack]
+    if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 1]} {
+      dict set ends $name [list $pin $slack]
+    }
+  }
+}
+eco_say "[dict size $ends] ends below $margin ps of hold slack"
+
+# The cells in place stay where they are while the new ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+global_route -start_incremental
+set buffer_cell $::env(ECO_HOLD_BUFFER)
+set index 0
+dict for {name entry} $ends {
+  lassign $entry pin slack
+  if {[get_property $pin direction] ne "input"} {
+    eco_say "skipped $name: not a cell input"
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < $reserve} {
+    eco_say "skipped $name: hold [format %.1f $slack] ps, setup $setup ps leaves no room"
+    continue
+  }
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    eco_say "skipped $name: not found in the database"
+    continue
+  }
+  # A hardened block's pin is far from its centre: the buffer goes by the pin.
+  set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  }
+  set x [expr {[$box xCenter] / double($dbu)}]
+  set y [expr {[$box yCenter] / double($dbu)}]
+  insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  eco_say "eco_hold_$index ahead of $name: hold [format %.1f $slack] ps, setup [format %.1f $setup] ps"
+  incr index
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net on a new cell is routed again.
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    lappend added $inst
+  }
+}
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+eco_say "[llength $added] buffers added; [dict size $touched] nets routed again"
+global_route -end_incremental
+if {[llength $added] > 0} {
+  detailed_route {*}$::all_args
+}
+check_placement -verbose
+
+# RESULT
+eco_extract 5_2_route_eco_after
+eco_slacks "after the ECO"
+close $eco_report
