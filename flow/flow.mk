@@ -37,7 +37,7 @@ TOP_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/top/config.mk) \
 $(eval $(call content_stamp,flow-slice-config,flow/slice/config.mk))
 $(eval $(call content_stamp,flow-slice-sdc,$(SLICE_SDC)))
 $(eval $(call content_stamp,flow-top-config,flow/top/config.mk))
-$(eval $(call content_stamp,flow-top-sdc,$(TOP_SDC)))
+$(eval $(call content_stamp,flow-top-sdc,$(TOP_SDC) flow/top_scan_mode_free.sdc))
 
 # NETLIST HAND-OVER
 # A new netlist, SDC or settings file restarts the level from its first
@@ -60,17 +60,22 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(STAMPS)/flow-top-config.sha
 	rm -f $(TOP_RESULTS)/1_synth.odb
 	cp $< $@
 
+# The top's layout leaves scan_mode free as well, for the reason that its
+# file gives.
 $(TOP_RESULTS)/1_2_yosys.sdc: $(STAMPS)/flow-top-sdc.sha
 	mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/1_synth.odb
-	grep -v 'set_case_analysis .*scan_en' $(TOP_SDC) > $@
+	grep -v 'set_case_analysis .*scan_\(en\|mode\)' $(TOP_SDC) > $@
+	cat flow/top_scan_mode_free.sdc >> $@
 
 # UNTRACKED HOOKS
 # The stock flow does not track these hook scripts. Each hook's content hash
 # is kept in the results folder; a hook whose content changed since the last
 # run removes the database of its stage, so the flow redoes the stage and all
 # that follow it. A results folder with no hash yet (a new build) starts the
-# record.
+# record. The stock flow also compares the dates of some hooks (the power
+# grid and macro scripts) with its databases, so an unchanged hook takes the
+# date of its hash file.
 SLICE_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorplan.odb flow/tapcell.tcl:2_3_floorplan_tapcell.odb \
   flow/slice/pdn.tcl:2_4_floorplan_pdn.odb flow/slice/macros.tcl:2_2_floorplan_macro.odb \
   flow/scan_stitch.tcl:3_1_place_gp_skip_io.odb flow/slice/pins.tcl:3_2_place_iop.odb \
@@ -80,7 +85,7 @@ TOP_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorpla
   flow/tapcell.tcl:2_3_floorplan_tapcell.odb flow/scan_stitch.tcl:3_1_place_gp_skip_io.odb \
   flow/top/pins.tcl:3_2_place_iop.odb flow/top_place_post.tcl:3_3_place_gp.odb \
   flow/place_repair.tcl:3_5_place_dp.odb flow/top_cts_pre.tcl:4_1_cts.odb flow/top_cts_post.tcl:4_1_cts.odb \
-  flow/top_final_pre.tcl:6_final.odb
+  flow/top_final_pre.tcl:6_final.odb flow/eco_hold.tcl:5_2_route.odb flow/top/eco.mk:5_2_route.odb
 
 define redo_after_hooks
 	@mkdir -p $(1)/.hooks
@@ -88,10 +93,12 @@ define redo_after_hooks
 	  hook=$${pair%%:*}; stage=$(1)/$${pair##*:}; \
 	  stamp=$(1)/.hooks/$$(echo $$pair | tr '/:' '__').sha; \
 	  sum=$$(sha256sum < $$hook) || exit 1; \
-	  if [ -f $$stamp ] && [ "$$(cat $$stamp)" != "$$sum" ] && [ -f $$stage ]; then \
-	    echo "$$hook changed, redoing $$stage"; rm -f $$stage; \
+	  if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
+	    touch -r $$stamp $$hook; \
+	  else \
+	    if [ -f $$stamp ] && [ -f $$stage ]; then echo "$$hook changed, redoing $$stage"; rm -f $$stage; fi; \
+	    echo "$$sum" > $$stamp; \
 	  fi; \
-	  echo "$$sum" > $$stamp; \
 	done
 endef
 
@@ -108,7 +115,7 @@ place-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 # Clock tree and routing from the placed slice, through GDS. The settings
 # file of these stages restarts the slice from its clock tree.
 SLICE_ROUTE_HOOKS = flow/slice/route.mk:4_1_cts.odb flow/slice/cts_setup.tcl:4_1_cts.odb $(PNR_CTS_HOOK):4_1_cts.odb \
-  flow/slice/cts_finish.tcl:4_1_cts.odb flow/slice/route_layers.tcl:5_1_grt.odb
+  flow/slice/cts_finish.tcl:4_1_cts.odb flow/slice/route_layers.tcl:5_1_grt.odb flow/eco_hold.tcl:5_2_route.odb flow/slice/eco.mk:5_2_route.odb
 
 .PHONY: cts-slice grt-slice route-slice picture-slice-routed
 

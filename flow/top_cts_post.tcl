@@ -37,11 +37,14 @@ proc clock_nets {block port} {
 # SRAM CLOCK PINS
 # Each tap-store macro gets its own buffer, fed from the leaf net with a
 # register clock pin closest to the macro's and standing halfway between the
-# two. The macro's clock pin takes 25 fF. Hung on a leaf net directly, it broke
-# the clock slew limit, and so did the buffer's input when it was fed from
-# ahead of the leaf drivers, or from far along a leaf net.
+# two. The macro's clock pin takes 25 fF. Hung on a leaf net directly, it
+# broke the clock slew limit, and so did the buffer's input when it was fed
+# from ahead of the leaf drivers, or from far along a leaf net. No two macros
+# share a leaf net: two buffers on one net, one of them 27 um away, put that
+# net over the clock slew limit (run troute-18).
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set larger_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set tree {}
 foreach entry $::sram_clock_pins {
   set root_name [lindex $entry 1]
@@ -50,13 +53,14 @@ foreach entry $::sram_clock_pins {
   }
 }
 set index 0
+set used {}
 foreach entry $::sram_clock_pins {
   lassign $entry pin root_name
   set pin_box [$pin getBBox]
   set best ""
   set best_distance 1e30
   dict for {name trunk} [dict get $tree $root_name] {
-    if {$trunk} {
+    if {$trunk || [dict exists $used $name]} {
       continue
     }
     set net [$block findNet $name]
@@ -76,6 +80,7 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "no leaf net of $root_name for [[$pin getInst] getName]"
   }
+  dict set used [$best getName] 1
   set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$index"]
   $buffer setLocation $best_x $best_y
   $buffer setPlacementStatus PLACED
@@ -86,6 +91,14 @@ foreach entry $::sram_clock_pins {
   $pin connect $branch
   $buffer setDoNotTouch 1
   puts "clock tree: [[$pin getInst] getName] behind sram_clkbuf_$index on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  # The added buffer and its wire load the leaf driver beyond the tree's own
+  # sizing: at BUFx12f the leaf net of sram_clkbuf_1 reached 43.1 ps at SS
+  # (run troute-18). Its driver is taken one size up.
+  set driver [$best getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq [$buffer_master getName]} {
+    [$driver getInst] swapMaster $larger_master
+    puts "clock tree: [[$driver getInst] getName] up to [$larger_master getName] for sram_clkbuf_$index"
+  }
   incr index
 }
 global_connect

@@ -77,9 +77,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -distance_between_buffers 50 \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-export HOLD_SLACK_MARGIN = 15
+# Port paths at the top carry the derates over some 500 ps of insertion, and
+# their window between setup and hold is narrow: a 15 ps hold margin put
+# 200 ps of hold buffers at SS on sample inputs and missed setup by 2.3 ps
+# (troute-20). The margin is 6 ps, and the ECO after routing mends what
+# extraction then shows.
+export HOLD_SLACK_MARGIN = 6
 
 # FINISH
 # The slices' layout comes from the routed slice. Without it the merge stops.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_pre.tcl
 export ADDITIONAL_GDS = $(WORK_HOME)/results/$(PLATFORM)/npa_slice/base/6_final.gds
+
+include $(dir $(DESIGN_CONFIG))eco.mk

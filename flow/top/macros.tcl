@@ -104,7 +104,7 @@ proc hold_in_region {block name boxes patterns} {
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     foreach {pattern low high} $patterns {
-      if {[regexp $pattern $inst_name -> index] && $index >= $low && $index <= $high} {
+      if {[regexp $pattern $inst_name -> index] && ($low eq "*" || ($index >= $low && $index <= $high))} {
         $group addInst $inst
         incr count
         break
@@ -137,13 +137,31 @@ hold_in_region $block slice2_retime [list \
 # The soft-decision port enters at the mouth of the channel between slices
 # 1 and 2. Its flops are held in the lower part of that channel, so that the
 # pins reach them within the input budget and the next stage takes the rest
-# of the way up the channel.
+# of the way up the channel. The sd_ready flop joins them: placed freely, it
+# missed its output budget by 8.5 ps (troute-21).
 set channel_x0 [[[lindex $slices 1] getBBox] xMax]
 set channel_x1 [[[lindex $slices 2] getBBox] xMin]
 hold_in_region $block sd_port [list \
   [list $channel_x0 [$core yMin] $channel_x1 [expr {[$core yMin] + round(60.0 * $dbu)}]]] {
   {^u_sd_in\.port_data\\\[(\d+)\\\]} 0 127
   {^u_sd_in\.port_index\\\[(\d+)\\\]} 0 11
+  {^u_sd_in\.(offered|offered_ready|sd_ready)\$} * *
+}
+
+# SAMPLE PORT FLOPS
+# Placed freely, the flop that takes smp_valid went to the top region, 286 um
+# from its pin, and missed setup by 44 ps (troute-19). Held in the west strip
+# beside the pins, the sample inputs took seven hold buffers each, 210 ps at
+# SS, and missed setup by 3 ps (troute-21): the window between the derated
+# setup and hold checks of an input is narrow at the top. The port flops and
+# the smp_ready flop are held along the backbone, 10 to 100 um east of its
+# west end, where the broadcast to the slices starts.
+set backbone_y0 [expr {$g + $b}]
+hold_in_region $block smp_port [list \
+  [list [expr {round($s * $dbu)}] [expr {round($backbone_y0 * $dbu)}] \
+    [expr {round(($s + 90.0) * $dbu)}] [expr {round(($backbone_y0 + $cb) * $dbu)}]]] {
+  {^u_smp_in\.port_data\\\[(\d+)\\\]} 0 63
+  {^u_smp_in\.(offered|offered_ready|smp_ready)\$} * *
 }
 
 # CHANNEL MOUTH

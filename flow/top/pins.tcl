@@ -63,6 +63,19 @@ set_io_pin_constraint -pin_names [ports_matching $block {sd_*}] \
 set_io_pin_constraint -pin_names core_clk \
   -region bottom:[expr {$s + $a + 1}]-[expr {$s + $a + $c - 1}]
 
+proc next_track {block layer_name along value} {
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  set dbu [$block getDbUnitsPerMicron]
+  set target [expr {round($value * $dbu)}]
+  set tracks [expr {$along eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  foreach track $tracks {
+    if {$track >= $target} {
+      return [expr {$track / double($dbu)}]
+    }
+  }
+  error "no $layer_name track beyond $value"
+}
+
 # SCAN
 # Each slice's chains leave it on the edge of the die that its own scan pins
 # face. The top's own chains, scan_en and scan_mode sit on the top edge over
@@ -105,6 +118,69 @@ foreach name [ports_matching $block {scan_*}] {
     lappend own_scan $name
   }
 }
+
+# A chain of the top's own flops ends where its strip of flops ends, which
+# in the backbone, under the notch and in the channel between slices 1 and 2
+# lies 170 um or more from the top edge over the top region. There, chain ends
+# missed the functional scan budget by 23 to 35 ps (troute-19 to troute-21).
+# Each own chain's pins therefore take the nearest of three edge stretches:
+# the top edge over the top region, the notch's lower edge, or the west edge
+# between the sample and register pins.
+set top_x0 [expr {$s + $a + 2}]
+set top_x1 [expr {$notch_x - 2}]
+set notch_x0 [expr {$notch_x + 10}]
+set notch_x1 [expr {$width - 2}]
+set west_y0 [expr {$backbone_y + 55}]
+set west_y1 [expr {$height - 25}]
+set placed {}
+set taken {}
+foreach name $own_scan {
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+    continue
+  }
+  set net [[$block findBTerm $name] getNet]
+  set flop ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match scan_in* $name]} {
+      set flop [$iterm getInst]
+    }
+  }
+  if {$flop eq ""} {
+    continue
+  }
+  set box [$flop getBBox]
+  set x [microns [$box xCenter]]
+  set y [microns [$box yCenter]]
+  set to_top [expr {abs($x - min(max($x, $top_x0), $top_x1)) + $height - $y}]
+  set notch_pin_x [expr {min(max($x, $notch_x0), $notch_x1)}]
+  set to_notch [expr {$y > $notch_y ? 1e9 : abs($x - $notch_pin_x) + $notch_y - $y}]
+  set west_pin_y [expr {min(max($y, $west_y0), $west_y1)}]
+  set to_west [expr {$x + abs($y - $west_pin_y)}]
+  if {$to_top <= min($to_notch, $to_west)} {
+    continue
+  }
+  if {$to_notch <= $to_west} {
+    set layer [lindex $::env(IO_PLACER_V) 0]
+    set along [next_track $block $layer x $notch_pin_x]
+    while {[llength [lmap other [dict get [dict merge {notch {}} $taken] notch] {expr {abs($other - $along) < 0.5 ? $other : [continue]}}]] > 0} {
+      set along [next_track $block $layer x [expr {$along + 0.576}]]
+    }
+    dict lappend taken notch $along
+    place_pin -pin_name $name -layer $layer -location [list $along [expr {$notch_y - 0.135}]] -pin_size {0.024 0.07}
+  } else {
+    set layer [lindex $::env(IO_PLACER_H) 0]
+    set along [next_track $block $layer y $west_pin_y]
+    while {[llength [lmap other [dict get [dict merge {west {}} $taken] west] {expr {abs($other - $along) < 0.5 ? $other : [continue]}}]] > 0} {
+      set along [next_track $block $layer y [expr {$along + 0.576}]]
+    }
+    dict lappend taken west $along
+    place_pin -pin_name $name -layer $layer -location [list 0.042 $along] -pin_size {0.084 0.024}
+  }
+  lappend placed $name
+}
+puts "own scan pins off the top edge: [llength $placed]"
+set notch_pins $placed
+set own_scan [lmap name $own_scan {expr {$name in $notch_pins ? [continue] : $name}}]
 set_io_pin_constraint -pin_names $own_scan -region top:[expr {$s + $a + 2}]-[expr {$notch_x - 2}]
 
 # TAP-SET READ PORT
@@ -117,18 +193,6 @@ set_io_pin_constraint -pin_names $own_scan -region top:[expr {$s + $a + 2}]-[exp
 # Each pin stands on a track of its layer, where the router can reach it. The
 # router takes the notch for an obstruction and wants 0.1 um between it and
 # a pin, so each pin is 0.07 um long and kept 0.1 um inside the edge.
-proc next_track {block layer_name along value} {
-  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
-  set dbu [$block getDbUnitsPerMicron]
-  set target [expr {round($value * $dbu)}]
-  set tracks [expr {$along eq "x" ? [$grid getGridX] : [$grid getGridY]}]
-  foreach track $tracks {
-    if {$track >= $target} {
-      return [expr {$track / double($dbu)}]
-    }
-  }
-  error "no $layer_name track beyond $value"
-}
 
 set tap [lsort -dictionary [ports_matching $block {tap_*}]]
 set west_facing [concat [lsearch -all -inline -regexp $tap {^tap_(rd|addr)(\[|$)}] \
