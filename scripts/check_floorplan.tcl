@@ -330,7 +330,10 @@ proc check_top_floorplan {block core die} {
       set good [expr {$on_lower || $on_inner}]
       set edge "inner at [format {%.1f %.1f} $x $y]"
     } elseif {[regexp {^scan_} $name]} {
-      set good [expr {$edge in {top bottom}}]
+      # Own chains that end under the notch leave on its lower edge, clear of the tap pins.
+      lassign [pin_centre $bterm] x y
+      set on_notch [expr {$edge eq "inner" && abs($y - $notch_y) < 0.2 && $x >= $notch_x + 9.0}]
+      set good [expr {$edge in {top bottom left} || $on_notch}]
     } else {
       set good 0
     }
