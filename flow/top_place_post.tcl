@@ -13,3 +13,23 @@ foreach region [$block getRegions] {
   incr released
 }
 puts "placement: $released regions released"
+
+# SCAN OUTPUT GATES
+# Each scan_out gate is moved next to its pin. The gate is kept from repair,
+# so the wire to the pin must be on its input, where repair can buffer it:
+# placed by the chain's end, gates drove up to 300 um of wire to their pins at
+# 135 ps of transition (troute-25).
+set core [$block getCoreArea]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^scan_out_gate_(\d+)$} [$inst getName] -> index]} {
+    continue
+  }
+  set pin_box [lindex [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBoxes] 0]
+  set master [$inst getMaster]
+  set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "placement: $moved scan output gates by their pins"

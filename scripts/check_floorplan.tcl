@@ -378,8 +378,9 @@ proc check_scan_chains {block} {
         break
       }
       # Buffers and inverters that the repairs put on a chain are walked
-      # through. Only chain wiring reaches an SI pin, so functional loads
-      # of the same nets are ignored.
+      # through, and so is the scan_mode gate ahead of a top scan output.
+      # Only chain wiring reaches an SI pin, so functional loads of the same
+      # nets are ignored.
       set next ""
       set frontier [list $net]
       set seen {}
@@ -406,7 +407,8 @@ proc check_scan_chains {block} {
             set next [$inst findITerm [string map {scan_in scan_out} $pin]]
             break
           }
-          if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+          if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] ||
+              ([string match scan_out_gate_* [$inst getName]] && $pin in {A B})} {
             foreach output [$inst getITerms] {
               if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $seen} {
                 lappend frontier [$output getNet]

@@ -57,7 +57,7 @@ export TAP_DISTANCE    = 20
 export PDN_TCL         = $(DESIGN_DIR)/pdn.tcl
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAIN_MAX  = 400

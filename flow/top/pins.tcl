@@ -91,10 +91,19 @@ dict for {name inst} $slices {
       continue
     }
     set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+    if {$net eq "NULL"} {
       continue
     }
-    lappend ports [[lindex [$net getBTerms] 0] getName]
+    set bterms [$net getBTerms]
+    foreach load [$net getITerms] {
+      if {[string match scan_out_gate_* [[$load getInst] getName]]} {
+        set bterms [[[[$load getInst] findITerm Y] getNet] getBTerms]
+      }
+    }
+    if {[llength $bterms] == 0} {
+      continue
+    }
+    lappend ports [[lindex $bterms 0] getName]
     set box [$iterm getBBox]
     lappend pin_xs [microns [$box xMin]]
     lappend pin_ys [microns [$box yMin]]

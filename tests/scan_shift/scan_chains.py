@@ -14,6 +14,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 FLOP = re.compile(r"^(SDF[HL]|DFF\w*|DHL|DLL)x\w*_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dx\w+)_ASAP7_75t_")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_")
+SCAN_GATE = re.compile(r"^scan_out_gate_\d+$")  # AND with scan_mode ahead of a top scan output; repair may swap its inputs
 RESET_SYNC_STAGE = re.compile(r"rst\w*_sync\.stages\[\d+\]")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
@@ -118,6 +119,8 @@ class Chains:
                     pending.append((module.find(pins["Y"]), inverted))
                 elif INVERTER.match(master) and pin == "A":
                     pending.append((module.find(pins["Y"]), inverted + 1))
+                elif SCAN_GATE.match(instance) and pin in ("A", "B"):
+                    pending.append((module.find(pins["Y"]), inverted))
         return found
 
     def trace_module(self, name):
