@@ -20,10 +20,10 @@ The ports, the register map and all outcomes seen at the ports are given in
 the interface notes. This document gives the function, the sequencing and the
 implementation plan.
 
-No synthesis or layout has been run for this document. Every size, delay and
-utilization below is planned or estimated, and SRAM figures rest on a
-typical-only abstract model, so they are estimates too. The floorplan figures
-are recomputed from the measured slice at RTL freeze.
+Sizes, delays and utilizations below are planned or estimated unless they
+name the run that measured them, and SRAM figures rest on a typical-only
+abstract model, so they are estimates too. The floorplan figures are
+recomputed from the measured slice at RTL freeze, under Floorplan.
 
 Function
 ========
@@ -748,8 +748,20 @@ macros, because the grade's 60 ps transition limit adds many buffers to the
 - The placed slice of run ``place-8`` reads 57.2% (cells, taps and macros
   over the core).
 
-The routed utilization is measured on the routed slice, and the outline is
-reset from it at RTL freeze.
+Measured outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 4f43942. The routed slice of run ``route-18``
+(runs/slice_closure.rst) holds cells, taps and macros of 58.3% of its
+179.82 um square core, 18,851 um\ :sup:`2`. At the target of 62%:
+
+- Core for 62%: 18,851 / 0.62 = 30,405 um\ :sup:`2`, so 174.37 um on a side.
+- Rounded up to whole rows (646 rows of 0.27 um), the core is 174.42 um.
+- With four rows of margin all round, the slice is a = b = 176.58 um.
+
+The layouts of this milestone keep the 181.98 um slice, at 58.3%. The 62%
+outline replaces it when the floorplan is next rebuilt, and it assumes that
+the cell area does not grow in the smaller slice.
 
 Each buffer's nine macros form a block of two rows on the south edge, banks 0
 to 4 below and 5 to 8 above. The soft-decision block is on the west and the
@@ -828,6 +840,20 @@ With the measured slice (a = b = 181.98 um):
      - MX
      - (s, g + b + cb)
      - (10, 198.98)
+
+With the slice measured at RTL freeze (a = b = 176.58 um, at 62%):
+
+::
+
+   H = g + 2b + cb + t = 5 + 353.16 + 12 + 5      = 375.16 um
+   W = 1.6 H                                       = 600.26 um
+   e = W - s - 3a - 2c = 600.26 - 10 - 529.74 - 20 =  40.52 um
+   notch 0.4 W x 0.45 H                            = 240.10 x 168.82 um
+   bounding box W x H                              = 225,192 um2
+   L, the bounding box less the notch              = 184,657 um2
+
+The east strip keeps 40.5 um for the soft-decision port, against 41.6 um
+today, and every channel and strip keeps its width.
 
 Slice 3 is mirrored about the x axis, so its north pins face the backbone, its
 update port lies next to T and its scan pins face the top edge. The die is a
