@@ -1,0 +1,17 @@
+name,figure,value
+npa_slice,bench_commit_cycles,52
+npa_slice,bench_lanes,4
+npa_slice,bench_pass_cycles,2304
+npa_slice,bench_start_cycles,9
+npa_slice,cell_area_um2,12350
+npa_slice,core_area_um2,32335.2
+npa_slice,die_area_um2,33116.7
+npa_slice,excepted_endpoints,0
+npa_slice,exceptions,4
+npa_slice,hold_slack_ns,0.000475
+npa_slice,period_ns,0.714
+npa_slice,power_mw,117.889
+npa_slice,setup_slack_ns,0.001588
+npa_slice,synth_cells,62198
+npa_slice,timed_endpoints,34828
+npa_slice,wire_length_um,487616
