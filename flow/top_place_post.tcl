@@ -15,14 +15,14 @@ foreach region [$block getRegions] {
 puts "placement: $released regions released"
 
 # SCAN OUTPUT GATES
-# Each scan_out gate is moved next to its pin. The gate is kept from repair,
+# Each scan_out gate and its buffer are moved next to their pin. The gate is kept from repair,
 # so the wire to the pin must be on its input, where repair can buffer it:
 # placed by the chain's end, gates drove up to 300 um of wire to their pins at
 # 135 ps of transition (troute-25).
 set core [$block getCoreArea]
 set moved 0
 foreach inst [$block getInsts] {
-  if {![regexp {^scan_out_gate_(\d+)$} [$inst getName] -> index]} {
+  if {![regexp {^scan_out_(gate|buffer)_(\d+)$} [$inst getName] -> kind index]} {
     continue
   }
   set pin_box [lindex [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBoxes] 0]
@@ -32,4 +32,4 @@ foreach inst [$block getInsts] {
   $inst setLocation $x $y
   incr moved
 }
-puts "placement: $moved scan output gates by their pins"
+puts "placement: $moved scan output gates and buffers by their pins"

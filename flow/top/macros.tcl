@@ -84,7 +84,11 @@ $blockage setSoft
 # between slices 1 and 2, closer by straight-line length but on the wrong
 # side of the slice, and every wire then turns round it through the mouth of
 # that channel. The landing stages and the last load stage are held in the
-# east strip, the retiming stages in the strip under the notch.
+# east strip, the retiming stages in the strip under the notch. Slice 2's
+# target-set flops join the landing stages: left in the strip under the notch,
+# one drove slice 2 through an inverter that placement put in the south strip,
+# over a 184 um wire across the slice with no row for a repeater (67.1 ps of
+# transition, troute-26).
 set east_box [[lindex $slices 2] getBBox]
 set core [$block getCoreArea]
 set east_x0 [$east_box xMax]
@@ -124,6 +128,7 @@ hold_in_region $block slice2_port [list \
   {^cfg_data\\\[(\d+)\\\]} 128 191
   {^cfg_cond\\\[(\d+)\\\]} 8 11
   {^cfg_valid\\\[(\d+)\\\]} 2 2
+  {^cfg_target\\\[(\d+)\\\]} 48 71
 }
 hold_in_region $block slice2_retime [list \
   [list [$east_box xMin] $strip_y0 $retime_x1 $strip_y1]] {

@@ -95,9 +95,11 @@ dict for {name inst} $slices {
       continue
     }
     set bterms [$net getBTerms]
+    # A scan output reaches its port through its gate and buffer.
     foreach load [$net getITerms] {
       if {[string match scan_out_gate_* [[$load getInst] getName]]} {
-        set bterms [[[[$load getInst] findITerm Y] getNet] getBTerms]
+        set index [string range [[$load getInst] getName] [string length scan_out_gate_] end]
+        set bterms [[[[$block findInst scan_out_buffer_$index] findITerm Y] getNet] getBTerms]
       }
     }
     if {[llength $bterms] == 0} {
