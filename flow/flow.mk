@@ -115,7 +115,7 @@ place-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 # Clock tree and routing from the placed slice, through GDS. The settings
 # file of these stages restarts the slice from its clock tree.
 SLICE_ROUTE_HOOKS = flow/slice/route.mk:4_1_cts.odb flow/slice/cts_setup.tcl:4_1_cts.odb $(PNR_CTS_HOOK):4_1_cts.odb \
-  flow/slice/cts_finish.tcl:4_1_cts.odb flow/slice/route_layers.tcl:5_1_grt.odb flow/eco_hold.tcl:5_2_route.odb flow/slice/eco.mk:5_2_route.odb
+  flow/slice/cts_finish.tcl:4_1_cts.odb flow/slice/route_layers.tcl:5_1_grt.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_vt.tcl:5_2_route.odb flow/slice/eco.tcl:5_2_route.odb flow/slice/eco.mk:5_2_route.odb
 
 .PHONY: cts-slice grt-slice route-slice picture-slice-routed
 

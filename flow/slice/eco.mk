@@ -1,4 +1,4 @@
-# HOLD ECO AFTER DETAILED ROUTING
+# ECO AFTER DETAILED ROUTING
 # Port budgets and wires move between the tree and the routed layout, and
 # sign-off's fast corner reads hold with minimum RC. On route-17, four ends
 # with 0.5 to 2.0 ps in the flow were mended and three others, at 2.1 to 4 ps
@@ -6,7 +6,11 @@
 # on the extracted wires and puts a buffer ahead of every end with less than
 # 7 ps of hold slack, if its setup slack exceeds 24 ps. The SLVT BUFx2 added
 # 9 ps at FF and 17 to 19 ps at SS there.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/eco_hold.tcl
+# The Vt recovery then takes SLVT cells with over 60 ps of setup slack to LVT
+# until 34% of the cells are SLVT, 1 point under the grade's 35%.
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/eco.tcl
 export ECO_HOLD_MARGIN       = 7
 export ECO_SETUP_RESERVE     = 24
 export ECO_HOLD_BUFFER       = BUFx2_ASAP7_75t_SL
+export ECO_VT_SLACK          = 60
+export ECO_SLVT_SHARE        = 34.0
