@@ -58,3 +58,19 @@ troute-15,2026-12-24,npa_top,route,82b5d23,5.3,0.0,-1.8,5,0,46809,,slice routed 
 troute-16,2026-12-24,npa_top,route,82b5d23,-3.7,-3.7,-3.8,4,0,46646,,SRAM feed by nearest register clock pin; only failing ends tap_addr/tap_rd into SRAM pins
 troute-17,2026-12-24,npa_top,route,82b5d23,-32.0,-106.3,-1.5,3,0,,,hold margin 25 ps; discarded
 troute-18,2026-12-24,npa_top,route,bace50b,6.1,0.0,9.7,,0,,,tap port lands in flops ahead of the tap store; routed slice views in three corners
+route-15,2026-12-24,npa_slice,final,ae01121,-0.3,-0.3,-1.1,,0,105628,,hold margin 8 ps; repair stopped short; dropped
+route-16,2026-12-24,npa_slice,final,ae01121,-4.2,-5.3,5.5,,0,106055,,M5 straps every 1.8 um; hold ECO at 3 ps read the SDC before the wires; RVT buffer; dropped
+route-17,2026-12-24,npa_slice,final,ae01121,0.7,0.0,2.1,,0,,,ECO reads wires first; SLVT buffer; sign-off hold FF -2.0 ps on 3 ends; IR 0.32%/0.29%
+route-18,2026-12-24,npa_slice,final,cc0e164,0.7,0.0,5.5,,0,106059,,ECO margin 7 ps; SIGNOFF PASS (setup +1.59 ps hold +0.48 ps); rebuilt identically from the commit
+troute-19,2026-12-24,npa_top,final,ae01121,-43.6,-82.2,5.0,,0,46452,,routed slice views; scan_mode free; SRAM clock feeds apart; smp_valid flop 286 um from its pin
+troute-20,2026-12-24,npa_top,final,ae01121,-23.6,-29.4,13.3,,0,,,sample port flops in the west strip; notch scan pins
+troute-21,2026-12-24,npa_top,final,ae01121,-27.9,-27.9,6.7,,0,48035,,hold margin 6 ps; post-route hold ECO; sample inputs 210 ps of hold buffers
+troute-22,2026-12-24,npa_top,final,ae01121,-252.6,-2937.6,6.0,,0,,,ECO placed buffers at slice centres; dropped
+troute-23,2026-12-24,npa_top,final,36b3f7a,3.5,0.0,6.0,,0,46900,,ECO buffers by the pin; flat timing -29.6 ps on functional scan outputs
+troute-24,2026-12-24,npa_top,final,36b3f7a,23.9,0.0,6.9,,0,47181,,scan outputs gated by scan_mode; gates remapped by repair; dropped
+troute-25,2026-12-24,npa_top,final,36b3f7a,17.5,0.0,6.8,,0,,,gates kept from repair at the chain end; 135 ps on gate outputs; dropped
+troute-26,2026-12-24,npa_top,final,aafd285,7.6,0.0,6.4,,0,46909,,gates by their pins; 67.1 ps on a 184 um M7 wire across slice 2
+troute-27,2026-12-24,npa_top,final,aafd285,7.6,0.0,6.4,,0,,,slew ECO at double width; the router wrote the rule as TAPER and nothing changed; dropped
+troute-28,2026-12-24,npa_top,final,aafd285,8.1,0.0,6.8,,0,,,slice 2 target-set flops in the east strip; port buffers after the gates; sign-off equiv found loops through the ports
+troute-29,2026-12-24,npa_top,final,47dec3b,8.1,0.0,6.8,,0,,,chain-end nets renamed after the port; layout as troute-28; the layout of the whole sign-off run
+route-19,2026-12-24,npa_slice,final,7ce3bd4,0.7,0.0,5.5,,0,106059,,Vt recovery: 1736 SLVT cells to LVT; SLVT 35.6% to 34.0%

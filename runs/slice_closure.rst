@@ -39,6 +39,18 @@ SLVT BUFx2 ahead of each end with less than 7 ps of hold slack whose setup slack
 24 ps, moves only the new cells and routes only their nets again. The routed database
 before the ECO is kept as ``5_2_route_pre_eco.odb``.
 
+SLVT share
+----------
+
+The project's Vt check then read 37,796 SLVT of 106,059 cells in ``route-18``, 35.6%
+against the grade's 35%. After the hold ECO a Vt recovery (flow/eco_vt.tcl) takes SLVT
+cells off the clock tree whose worst path has over 60 ps of setup slack to their LVT twin,
+which differs only in its implant, until 34% of the cells are SLVT. No wire moves::
+
+    eco: vt: 37796 SLVT of 106059 cells, 14056 with over 60 ps of setup slack; 1736 taken to LVT for 34.0%
+    eco: after the Vt recovery, slow corner: setup 0.7 ps, hold 19.1 ps
+    eco: after the Vt recovery, fast corner: setup 79.9 ps, hold 5.5 ps
+
 Runs
 ----
 
@@ -48,7 +60,8 @@ Run        Change                                                 Setup SS    Ho
 route-15   hold margin 8 ps in place of 4                         -0.3 ps     -1.1 ps     dropped: the repair stopped short
 route-16   M5 every 1.8 um; ECO at 3 ps with an RVT BUFx2         -4.2 ps     +5.5 ps     dropped: see below
 route-17   ECO reads the wires first, SLVT BUFx2, reserve 30 ps   +0.7 ps     +2.1 ps     sign-off: hold FF -2.0 ps on 3 ends
-route-18   ECO margin 7 ps, setup reserve 24 ps                   +0.7 ps     +5.5 ps     sign-off slack passes
+route-18   ECO margin 7 ps, setup reserve 24 ps                   +0.7 ps     +5.5 ps     SIGNOFF PASS; SLVT 35.6%
+route-19   Vt recovery to 34% SLVT                                +0.7 ps     +5.5 ps     SLVT 34.0%; see runs/signoff_slice.rst
 =========  =====================================================  ==========  ==========  ===========================================
 
 In ``route-16`` the ECO read the SDC before the extracted wires were loaded, so it placed
@@ -68,13 +81,13 @@ was under 24 ps::
 Result
 ------
 
-``route-18`` is the slice's layout. Sign-off's slack check passes in both modes at all
+``route-19``, which is ``route-18`` with the Vt recovery, is the slice's layout. Sign-off's slack check passes in both modes at all
 corners, with 1.6 ps of setup and 0.5 ps of hold slack in its worst items. Static IR drop,
 measured by sign-off on ``route-17``, whose grid and cells are those of ``route-18`` but
 for the ECO's buffers, was 0.32% on VDD (2.23 mV) and 0.29% on VSS against 0.5%.
 
 =============================  =================  ===========  ===========
-Figure                         Limit              route-13r    route-18
+Figure                         Limit              route-13r    route-18/19
 =============================  =================  ===========  ===========
 Setup WNS, SS (flow)           0                  +1.1 ps      +0.7 ps
 Hold WNS, FF (flow)            0                  +0.9 ps      +5.5 ps
@@ -84,6 +97,7 @@ Clock transition (flow)        40 ps              38.7 ps      39.4 ps
 Data transition (flow)         60 ps              57.5 ps      57.8 ps
 Standard cells                 plan 70,000        109,615      106,059
 Utilization                    62%                58.9%        58.3%
+SLVT share (project check)     35%                34.8%        35.6 / 34.0%
 =============================  =================  ===========  ===========
 
 Not done or not checked
