@@ -10,7 +10,7 @@ npa_slice,excepted_endpoints,0
 npa_slice,exceptions,4
 npa_slice,hold_slack_ns,0.000475
 npa_slice,period_ns,0.714
-npa_slice,power_mw,117.889
+npa_slice,power_mw,117.843
 npa_slice,setup_slack_ns,0.001588
 npa_slice,synth_cells,62198
 npa_slice,timed_endpoints,34828

@@ -1,21 +1,23 @@
 Slice sign-off
 ==============
 
-We ran the sign-off command whole on the routed slice of run ``route-18``
-(runs/slice_closure.rst), built from the scripts of commit cc0e164 and the RTL of commit
-4f43942, on 2026-12-24, with ``-j 4``::
+We ran the sign-off command whole on the routed slice three times on 2026-12-24, each
+with ``-j 4``, on the RTL of commit 4f43942 (runs/slice_closure.rst):
 
-    signoff run signoff/npa_slice.toml -j 4 --record
-    signoff run signoff/npa_slice.toml -j 4
+- ``route-18`` (scripts of commit cc0e164), with ``--record``: it wrote runs/signoff.csv
+  and failed only on the pending rows of the first run's misses, which it read before they
+  were removed. Nothing failed under them.
+- ``route-18`` again, with the corrected list: SIGNOFF PASS, 28 checks passed.
+- ``route-19``, the layout of record (scripts of commit 7ce3bd4, with the Vt recovery
+  that the project's SLVT check asked for), with ``--record``, in 32 minutes::
 
-The first run, with ``--record``, wrote runs/signoff.csv and failed only on the pending
-rows of the first run's misses, which it read before they were removed: nothing failed
-under them. The second run, 33 minutes with the corrected list, gave::
+    SIGNOFF PASS npa_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-    SIGNOFF PASS npa_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+Building the slice again from commit cc0e164 gave a DEF identical to ``route-18``'s, so
+the runs repeat from the committed scripts.
 
-Figures
--------
+Figures of ``route-19``
+-----------------------
 
 =========================  ===================================================  =====================
 Check                      Worst item                                           Limit
@@ -24,7 +26,7 @@ slack                      setup +1.59 ps, bsd_data[109] to sd_data[109], SS    
 slack                      hold +0.48 ps at FF                                  0
 ir                         VDD 0.318% (2.23 mV) at clkbuf_leaf_1_core_clk       0.5%
 ir                         VSS 0.291% (2.03 mV) at clkbuf_leaf_21_core_clk      0.5%
-power                      117.89 mW at the workload                            none
+power                      117.84 mW at the workload                            none
 mutants                    28 of 30 and 19 of 20 caught                         26 of 30, 14 of 20
 coverage                   348 of 348 lines, 94 of 94 branches                  90%
 rtl                        135 of 135 outputs proved, 7568 of 8323 next         all, the rest on
@@ -34,10 +36,10 @@ drc                        258 rules, no marker                                 
 
 Lines from the report::
 
-    PASS  slack        36 of 36 items passed, 700 s
-    PASS  ir           2 of 2 items passed, 1427 s
-    PASS  drc          3 of 3 items passed, 1950 s
-    PASS  record       18 of 18 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 553 s
+    PASS  ir           2 of 2 items passed, 1671 s
+    PASS  drc          3 of 3 items passed, 1900 s
+    PASS  mutants      2 of 2 items passed, 1951 s
 
 Notes
 -----

@@ -81,10 +81,10 @@ was under 24 ps::
 Result
 ------
 
-``route-19``, which is ``route-18`` with the Vt recovery, is the slice's layout. Sign-off's slack check passes in both modes at all
-corners, with 1.6 ps of setup and 0.5 ps of hold slack in its worst items. Static IR drop,
-measured by sign-off on ``route-17``, whose grid and cells are those of ``route-18`` but
-for the ECO's buffers, was 0.32% on VDD (2.23 mV) and 0.29% on VSS against 0.5%.
+``route-19``, which is ``route-18`` with the Vt recovery, is the slice's layout, and the
+sign-off command's whole run on it gives SIGNOFF PASS (runs/signoff_slice.rst): 1.6 ps of
+setup and 0.5 ps of hold slack in the worst items, and 0.32% of static drop on VDD
+(2.23 mV) and 0.29% on VSS against 0.5%.
 
 =============================  =================  ===========  ===========
 Figure                         Limit              route-13r    route-18/19
@@ -92,7 +92,7 @@ Figure                         Limit              route-13r    route-18/19
 Setup WNS, SS (flow)           0                  +1.1 ps      +0.7 ps
 Hold WNS, FF (flow)            0                  +0.9 ps      +5.5 ps
 Setup / hold, sign-off         0                  +0.5 / -0.8  +1.6 / +0.5
-IR drop VDD / VSS, sign-off    0.5%               1.01 / 0.98  0.32 / 0.29 (route-17)
+IR drop VDD / VSS, sign-off    0.5%               1.01 / 0.98  0.32 / 0.29
 Clock transition (flow)        40 ps              38.7 ps      39.4 ps
 Data transition (flow)         60 ps              57.5 ps      57.8 ps
 Standard cells                 plan 70,000        109,615      106,059
