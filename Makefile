@@ -113,9 +113,27 @@ signoff:
 	status=0; \
 	signoff run signoff/npa_slice.toml -j 4 || status=1; \
 	signoff run signoff/npa_top.toml -j 4 || status=1; \
-	$(MAKE) -k check-reset-xsim check-scan-shift check-vt-mix check-layout equiv || status=1; \
+	$(MAKE) -k check-reset-xsim check-scan-shift check-vt-mix check-layout check-top-ir equiv || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# What chip integration takes: each level's GDS, routed netlist, SPEF and SDCs,
+# and the slice's abstract and timing views, one a corner.
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: route
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/npa_slice $(HANDOFF)/npa_top
+	for level in npa_slice npa_top; do \
+	  results=$(FLOW_WORK)/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	cp $(SLICE_VIEWS)/npa_slice.lef $(SLICE_VIEWS)/npa_slice_*.lib $(HANDOFF)/npa_slice/
+	ls -l $(HANDOFF)/*
 
 .PHONY: help
 help:
-	@echo "make grade | synth | place | route | bench | mutants | early | test | ci | signoff"
+	@echo "make grade | synth | place | route | handoff | bench | mutants | early | test | ci | signoff"

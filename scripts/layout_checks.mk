@@ -14,7 +14,7 @@ SLICE_CHECK = $(SLICE_MAKE) LOG_DIR=$(LAYOUT_CHECK_WORK)/npa_slice $(LAYOUT_RUN)
 TOP_CHECK = $(TOP_MAKE) LOG_DIR=$(LAYOUT_CHECK_WORK)/npa_top $(LAYOUT_RUN)
 
 .PHONY: check-trunks check-slew check-clock-tree check-flat-timing check-utilization \
-        check-layout check-layout-tests
+        check-top-ir check-top-ir-test check-layout check-layout-tests
 
 check-layout: check-trunks check-slew check-clock-tree check-flat-timing check-utilization
 
@@ -94,6 +94,29 @@ check-utilization:
 	  CHECK_LEVEL=top CHECK_DB=$(TOP_RESULTS)/$(STAGE).odb CHECK_EDIT= > /dev/null 2>&1; \
 	if grep '^ok    slices ' $(LAYOUT_CHECK_WORK)/npa_top/channels.log; then :; \
 	else grep '^FAIL' $(LAYOUT_CHECK_WORK)/npa_top/channels.log; echo "FAIL  channels: no passing slices item in $(LAYOUT_CHECK_WORK)/npa_top/channels.log"; status=1; fi; \
+	exit $$status
+
+# TOP IR
+# One solve of the top's grid carries every instance's power: the top's own
+# instances from the per-instance power file of the top's sign-off run, and
+# each slice the power of its own sign-off report.
+SLICE_SIGNOFF_REPORT ?= build/signoff/npa_slice/report.json
+TOP_POWER_TSV ?= build/signoff/npa_top/power/instances.tsv
+TOP_IR_WORK ?= $(LAYOUT_CHECK_WORK)/npa_top/top_ir
+slice_power_mw = python3 -c 'import json, sys; print(float(json.load(open(sys.argv[1]))["figures"]["power_mw"]))' $(1)
+TOP_IR_CHECK = $(TOP_CHECK) RUN_SCRIPT=$(abspath scripts/check_top_ir.tcl) CHECK_DB=$(TOP_RESULTS)/$(STAGE).odb \
+  CHECK_TOP_POWER_TSV=$(abspath $(TOP_POWER_TSV))
+
+check-top-ir:
+	@power=$$($(call slice_power_mw,$(SLICE_SIGNOFF_REPORT))) || { echo "FAIL  top_ir: no power_mw in $(SLICE_SIGNOFF_REPORT)"; exit 1; }; \
+	$(TOP_IR_CHECK) RUN_LOG_NAME_STEM=top_ir CHECK_SLICE_POWER_MW=$$power CHECK_WORK=$(TOP_IR_WORK) CHECK_EDIT=
+
+check-top-ir-test:
+	@mkdir -p $(CASE_LOGS); \
+	power=$$($(call slice_power_mw,$(SLICE_SIGNOFF_REPORT))) || { echo "FAIL  top_ir: no power_mw in $(SLICE_SIGNOFF_REPORT)"; exit 1; }; \
+	status=0; \
+	$(foreach case,$(wildcard tests/cases/top_ir/*.tcl),$(call layout_case,$(case),$(TOP_IR_CHECK) \
+	  CHECK_SLICE_POWER_MW=$$power CHECK_WORK=$(TOP_IR_WORK)/$(basename $(notdir $(case))))) \
 	exit $$status
 
 # BAD INPUTS
