@@ -137,7 +137,7 @@ place, found five more cases.
        lost or blocked the write.
      - high
      - ``tap_ready`` and the fixed priority commit, load, register,
-       detector. Waits are bounded, and read data returns 2 cycles after
+       detector. Waits are bounded, and read data returns 3 cycles after
        acceptance.
      - ``+test=detector``
    * - S2

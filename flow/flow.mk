@@ -191,15 +191,25 @@ check-floorplan:
 
 # Each case spoils the placed slice and must fail the check on the item that
 # its first line names.
+# Each bad case names the failing item on its first line and the level on its
+# second.
+FLOORPLAN_CASE_ARGS = RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=$$stem \
+  CHECK_LEVEL=$$level CHECK_EDIT=$(abspath .)/$$case
+
 check-floorplan-test:
 	for case in tests/cases/floorplan/*.tcl; do \
 	  item=$$(sed -n '1s/^# expect FAIL //p' $$case); \
+	  level=$$(sed -n '2s/^# level //p' $$case); \
 	  stem=check_$$(basename $$case .tcl); \
-	  if $(SLICE_MAKE) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=$$stem \
-	       CHECK_LEVEL=slice CHECK_DB=$(SLICE_RESULTS)/3_place.odb CHECK_EDIT=$(abspath .)/$$case > /dev/null 2>&1; then \
-	    echo "$$case: the check passed a bad layout"; exit 1; \
-	  fi; \
-	  grep -q "^FAIL  $$item" $(FLOW_WORK)/logs/asap7/npa_slice/base/$$stem.log || \
+	  rm -f $(FLOW_WORK)/logs/asap7/npa_$$level/base/$$stem.log; \
+	  if [ "$$level" = slice ]; then \
+	    $(SLICE_MAKE) run $(FLOORPLAN_CASE_ARGS) CHECK_DB=$(SLICE_RESULTS)/3_place.odb > /dev/null 2>&1; \
+	  elif [ "$$level" = top ]; then \
+	    $(TOP_MAKE) run $(FLOORPLAN_CASE_ARGS) CHECK_DB=$(TOP_RESULTS)/3_place.odb > /dev/null 2>&1; \
+	  else \
+	    echo "$$case: no level on its second line"; exit 1; \
+	  fi && { echo "$$case: the check passed a bad layout"; exit 1; }; \
+	  grep -q "^FAIL  $$item" $(FLOW_WORK)/logs/asap7/npa_$$level/base/$$stem.log || \
 	    { echo "$$case: no failure on $$item"; exit 1; }; \
 	  echo "$$case: fails on $$item as it must"; \
 	done

@@ -1,4 +1,5 @@
 # expect FAIL macro-rows
+# level slice
 # Sample bank 3 lifted 5 um off the lower row.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

@@ -1,4 +1,5 @@
 # expect FAIL pin-sides
+# level slice
 # One update bus pin taken to the south edge.
 set bterm [[ord::get_db_block] findBTerm {upd_data[0]}]
 foreach bpin [$bterm getBPins] {
