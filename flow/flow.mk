@@ -31,6 +31,12 @@ TOP_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/top/config.mk) \
 .PHONY: floorplan-slice place-slice views-slice floorplan-top place-top \
         check-floorplan check-floorplan-test pictures
 
+# GDS MERGE
+# The stock flow merges the GDS again on every call, and a new GDS of the
+# same layout would void the slice's sign-off at the top. The merged file is
+# kept while it is newer than the final DEF.
+keep_gds = $$([ $(1)/6_1_merged.gds -nt $(1)/6_final.def ] && echo -o $(1)/6_1_merged.gds)
+
 # CONTENT STAMPS OF THE SETTINGS
 # The settings files and SDCs are tracked by content, so that a fresh checkout
 # over a kept build/ redoes nothing whose inputs are unchanged.
@@ -133,7 +139,8 @@ grt-slice: cts-slice
 SLICE_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 route-slice: grt-slice
-	$(SLICE_MAKE) FILL_CELLS="$(SLICE_FILL_CELLS)" finish
+	$(SLICE_MAKE) FILL_CELLS="$(SLICE_FILL_CELLS)" $(SLICE_RESULTS)/6_final.def
+	$(SLICE_MAKE) FILL_CELLS="$(SLICE_FILL_CELLS)" $(call keep_gds,$(SLICE_RESULTS)) finish
 	$(SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/slice/route_report.tcl) RUN_LOG_NAME_STEM=6_route_figures \
 	  REPORT_SDC=$(abspath $(SLICE_SDC))
 
@@ -174,7 +181,8 @@ place-top: views-slice $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 .PHONY: route-top picture-top-routed
 route-top: place-top
 	$(call redo_after_hooks,$(TOP_RESULTS),$(TOP_HOOKS))
-	$(TOP_MAKE) cts route finish
+	$(TOP_MAKE) cts route $(TOP_RESULTS)/6_final.def
+	$(TOP_MAKE) $(call keep_gds,$(TOP_RESULTS)) finish
 	$(TOP_MAKE) run RUN_SCRIPT=$(abspath flow/top_route_report.tcl) RUN_LOG_NAME_STEM=6_route_figures
 
 picture-top-routed:
