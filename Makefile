@@ -121,7 +121,7 @@ signoff:
 # and the slice's abstract and timing views, one a corner.
 HANDOFF = build/handoff
 .PHONY: handoff
-handoff: route
+handoff: route views-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/npa_slice $(HANDOFF)/npa_top
 	for level in npa_slice npa_top; do \
@@ -132,6 +132,7 @@ handoff: route
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
 	done
 	cp $(SLICE_VIEWS)/npa_slice.lef $(SLICE_VIEWS)/npa_slice_*.lib $(HANDOFF)/npa_slice/
+	cp $(TOP_VIEWS)/npa_top.lef $(TOP_VIEWS)/npa_top_*.lib $(HANDOFF)/npa_top/
 	ls -l $(HANDOFF)/*
 
 .PHONY: help

@@ -16,6 +16,7 @@ FLOW_DONT_USE  ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
 SLICE_RESULTS   = $(FLOW_WORK)/results/asap7/npa_slice/base
 TOP_RESULTS     = $(FLOW_WORK)/results/asap7/npa_top/base
 SLICE_VIEWS     = $(FLOW_WORK)/views/npa_slice
+TOP_VIEWS       = $(FLOW_WORK)/views/npa_top
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(PNR) NUM_CORES=$(FLOW_CORES) \
@@ -158,7 +159,7 @@ views-slice: route-slice
 	mkdir -p $(SLICE_VIEWS)/new
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/new/npa_slice_views.sdc
 	for corner in slow typical fast; do \
-	  $(SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/slice/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	  $(SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_SDC=$(SLICE_VIEWS)/new/npa_slice_views.sdc VIEW_DIR=$(SLICE_VIEWS)/new \
 	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' || exit 1; \
 	done
@@ -178,12 +179,22 @@ place-top: views-slice $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Clock tree, repair, global and detailed routing, fillers, the final report
 # and the GDS, which takes the slice's layout from the routed slice.
-.PHONY: route-top picture-top-routed
+.PHONY: route-top views-top picture-top-routed
 route-top: place-top
 	$(call redo_after_hooks,$(TOP_RESULTS),$(TOP_HOOKS))
 	$(TOP_MAKE) cts route $(TOP_RESULTS)/6_final.def
 	$(TOP_MAKE) $(call keep_gds,$(TOP_RESULTS)) finish
 	$(TOP_MAKE) run RUN_SCRIPT=$(abspath flow/top_route_report.tcl) RUN_LOG_NAME_STEM=6_route_figures
+
+# The engine's own views for the chip, written as the slice's are.
+views-top: route-top
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/npa_top_views.sdc
+	for corner in slow typical fast; do \
+	  $(TOP_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_SDC=$(TOP_VIEWS)/npa_top_views.sdc VIEW_DIR=$(TOP_VIEWS) \
+	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(SLICE_VIEWS)/npa_slice_typical.lib' || exit 1; \
+	done
 
 picture-top-routed:
 	$(PICTURE_MAKE) DESIGN_CONFIG=$(abspath flow/top/config.mk) SLICE_VIEWS=$(SLICE_VIEWS) run RUN_SCRIPT=$(abspath flow/top_routed_picture.tcl) \
