@@ -24,8 +24,8 @@ proc routed {block} {
   return 0
 }
 
-proc run_checks {} {
-  global level corner mode clock_limit data_limit
+proc read_parasitics {} {
+  global level corner mode
 
   # PARASITICS
   # The flow's SPEF belongs to the database as written, so a spoiled copy is
@@ -44,6 +44,10 @@ proc run_checks {} {
     set parasitics "placement estimate, not routed"
   }
   puts "slew: $level [file tail $::env(CHECK_DB)], $mode mode, $corner corner, parasitics $parasitics"
+}
+
+proc run_checks {suffix} {
+  global clock_limit data_limit
 
   # PIN SLEWS
   # A pin is on a clock tree when a clock reaches it as a clock: ports,
@@ -64,10 +68,10 @@ proc run_checks {} {
       lappend data_pins [list [get_full_name $pin] $slew]
     }
   }
-  report timed-pins [expr {$unknown == 0 && [llength $clock_pins] > 0}] \
+  report timed-pins$suffix [expr {$unknown == 0 && [llength $clock_pins] > 0}] \
     "[llength $clock_pins] clock-tree pins, [llength $data_pins] data pins, $unknown without a slew"
 
-  foreach {name pins limit} [list clock-slew $clock_pins $clock_limit data-slew $data_pins $data_limit] {
+  foreach {name pins limit} [list clock-slew$suffix $clock_pins $clock_limit data-slew$suffix $data_pins $data_limit] {
     set ranked [lsort -real -decreasing -index 1 $pins]
     set over 0
     foreach entry $ranked {
@@ -97,7 +101,26 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
 # An error inside a check fails the run like a failed item.
-if {[catch {run_checks} message]} {
+if {[catch {read_parasitics; run_checks ""} message]} {
+  puts "FAIL  check stopped: $message"
+  exit 1
+}
+
+# NETS HELD BY CASE ANALYSIS
+# The timer gives no real slew on a net behind a constant, such as the scan
+# enable's tree in either mode, so every pin is measured again with the
+# mode's case analysis taken off.
+set channel [open $::env(CHECK_SDC)]
+set held 0
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*set_case_analysis\s+\S+\s+(.+)$} $line -> objects]} {
+    unset_case_analysis [eval [string range $objects 1 end-1]]
+    incr held
+  }
+}
+close $channel
+puts "slew: $held case analysis settings taken off"
+if {[catch {run_checks "-free"} message]} {
   puts "FAIL  check stopped: $message"
   exit 1
 }
