@@ -759,9 +759,15 @@ The RTL was frozen at commit 4f43942. The routed slice of run ``route-18``
 - Rounded up to whole rows (646 rows of 0.27 um), the core is 174.42 um.
 - With four rows of margin all round, the slice is a = b = 176.58 um.
 
-The layouts of this milestone keep the 181.98 um slice, at 58.3%. The 62%
-outline replaces it when the floorplan is next rebuilt, and it assumes that
-the cell area does not grow in the smaller slice.
+The cell area grew in the smaller slice. Run ``route-20`` at 176.58 um held
+19,101 um\ :sup:`2`, 62.8% of its core, because timing repair added buffers
+in the denser placement. The outline was derived again from that figure:
+
+- Core for 62%: 19,101 / 0.62 = 30,808 um\ :sup:`2`, so 175.52 um on a side.
+- Rounded up to whole rows (651 rows of 0.27 um), the core is 175.77 um.
+- With four rows of margin all round, the slice is a = b = 177.93 um.
+
+The layouts use this outline. Run ``route-23`` holds 61.7% of its core.
 
 Each buffer's nine macros form a block of two rows on the south edge, banks 0
 to 4 below and 5 to 8 above. The soft-decision block is on the west and the
@@ -806,15 +812,17 @@ around them set the box:
 - an east strip of width e from x = s + 3a + 2c up to the notch, for the
   soft-decision port
 
-With the measured slice (a = b = 181.98 um):
+With the slice of 177.93 um:
 
 ::
 
-   H = g + 2b + cb + t = 5 + 363.96 + 12 + 5      = 385.96 um
-   W = 1.6 H                                       = 617.54 um
-   e = W - s - 3a - 2c = 617.54 - 10 - 545.94 - 20 =  41.60 um
-   notch from x = 0.6 W = 370.52 um and y = 0.55 H = 212.28 um
-   notch size 0.4 W x 0.45 H                       = 247.0 x 173.7 um
+   H = g + 2b + cb + t = 5 + 355.86 + 12 + 5      = 377.86 um
+   W = 1.6 H                                       = 604.58 um
+   e = W - s - 3a - 2c = 604.58 - 10 - 533.79 - 20 =  40.79 um
+   notch from x = 0.6 W = 362.75 um and y = 0.55 H = 207.82 um
+   notch size 0.4 W x 0.45 H                       = 241.83 x 170.04 um
+   bounding box W x H                              = 228,447 um2
+   L, the bounding box less the notch              = 187,326 um2
 
 .. list-table:: Slice placement
    :header-rows: 1
@@ -831,40 +839,30 @@ With the measured slice (a = b = 181.98 um):
    * - ``u_slice1``
      - R0
      - (s + a + c, g)
-     - (201.98, 5)
+     - (197.93, 5)
    * - ``u_slice2``
      - R0
      - (s + 2a + 2c, g)
-     - (393.96, 5)
+     - (385.86, 5)
    * - ``u_slice3``
      - MX
      - (s, g + b + cb)
-     - (10, 198.98)
+     - (10, 194.93)
 
-With the slice measured at RTL freeze (a = b = 176.58 um, at 62%):
-
-::
-
-   H = g + 2b + cb + t = 5 + 353.16 + 12 + 5      = 375.16 um
-   W = 1.6 H                                       = 600.26 um
-   e = W - s - 3a - 2c = 600.26 - 10 - 529.74 - 20 =  40.52 um
-   notch 0.4 W x 0.45 H                            = 240.10 x 168.82 um
-   bounding box W x H                              = 225,192 um2
-   L, the bounding box less the notch              = 184,657 um2
-
-The east strip keeps 40.5 um for the soft-decision port, against 41.6 um
-today, and every channel and strip keeps its width.
+The earlier layouts used a slice of 181.98 um and an L of 617.54 by 385.96 um
+(bounding box 238,346 um\ :sup:`2`). The smaller slice takes 4% off the
+bounding box, and every channel and strip keeps its width.
 
 Slice 3 is mirrored about the x axis, so its north pins face the backbone, its
 update port lies next to T and its scan pins face the top edge. The die is a
 true six-point L, and no rows are made in the notch. The channels measured on
-the placed top are 9.97 and 10.02 um between the bottom slices and 12.00 um for
-the backbone.
+the placed top of run ``troute-31`` are 9.99 um between the bottom slices and
+11.99 um for the backbone.
 
-The top logic region T lies above ``u_slice1``, from x = s + a = 191.98 um to
-0.6 W = 370.52 um and from y = g + b + cb = 198.98 um to H, which makes it
-178.5 by 187.0 um. Its east edge is the notch's inner vertical edge. The strip
-between the top of ``u_slice2`` and the notch's lower edge is 25.3 um high.
+The top logic region T lies above ``u_slice1``, from x = s + a = 187.93 um to
+0.6 W = 362.75 um and from y = g + b + cb = 194.93 um to H, which makes it
+174.8 by 182.9 um. Its east edge is the notch's inner vertical edge. The strip
+between the top of ``u_slice2`` and the notch's lower edge is 24.9 um high.
 
 - The backbone west of T carries the sample broadcast eastward and the soft
   broadcast to slices 0 and 3.
@@ -932,3 +930,18 @@ the top, because the drops of the two levels add. A slice's straps are fed
 over its whole area from the top's M7 straps, so its current travels at most
 about one strap pitch inside the slice. The top's current crosses the M9 and
 M8 mesh from the bump sites, so most of the drop lies in the top.
+
+The top draws about 2.8 W/mm\ :sup:`2`, so its bumps must be dense. We
+checked the routed top with the bumps as ideal sources on M9 (runs/outline.rst):
+
+=================================  ==========  ==========
+Bumps, VDD and VSS alternating     VDD drop    VSS drop
+=================================  ==========  ==========
+13 sites, 100 um grid              13.7%       25.9%
+16 um bumps, 50 um grid            2.09%       2.42%
+16 um bumps, 40 um grid            1.24%       1.65%
+16 um bumps, 30 um grid            0.886%      0.913%
+=================================  ==========  ==========
+
+The integration notes ask for the 30 um grid, and the project's IR check of
+the top uses it.

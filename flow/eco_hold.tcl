@@ -8,12 +8,18 @@
 # only the nets that they touch are routed again.
 #
 # The routed database before the ECO is kept as 5_2_route_pre_eco.odb, and
-# the ECO's own report as 5_2_route_eco.rpt.
+# the ECO's own report as 5_2_route_eco.rpt. A level can run the ECO again
+# under other constraints: ECO_ROUND then names the round's buffers and files.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
-set eco_report [open $::env(REPORTS_DIR)/5_2_route_eco.rpt w]
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : ""}]
+if {$round eq ""} {
+  write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+  set eco_report [open $::env(REPORTS_DIR)/5_2_route_eco.rpt w]
+} else {
+  set eco_report [open $::env(REPORTS_DIR)/5_2_route_eco.rpt a]
+}
 
 proc eco_say {text} {
   upvar eco_report eco_report
@@ -48,13 +54,13 @@ proc eco_slacks {when} {
 # arrival, which moves by a few ps once the wires are known.
 define_process_corner -ext_model_index 0 X
 set_propagated_clock [all_clocks]
-eco_extract 5_2_route_eco_before
+eco_extract 5_2_route_eco${round}_before
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC_FILES) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-eco_slacks "routed"
+eco_slacks "[expr {$round eq "" ? "" : "round $round, "}]routed"
 
 # ENDS TO MEND
 # An end is taken once, at the worst of the corners, and only if its setup
@@ -115,8 +121,8 @@ dict for {name entry} $ends {
   set x [expr {[$box xCenter] / double($dbu)}]
   set y [expr {[$box yCenter] / double($dbu)}]
   insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [list $x $y] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  eco_say "eco_hold_$index ahead of $name: hold [format %.1f $slack] ps, setup [format %.1f $setup] ps"
+    -buffer_name eco_hold${round}_$index -net_name eco_hold${round}_net_$index
+  eco_say "eco_hold${round}_$index ahead of $name: hold [format %.1f $slack] ps, setup [format %.1f $setup] ps"
   incr index
 }
 detailed_placement
@@ -154,6 +160,6 @@ if {[llength $added] > 0} {
 check_placement -verbose
 
 # RESULT
-eco_extract 5_2_route_eco_after
-eco_slacks "after the ECO"
+eco_extract 5_2_route_eco${round}_after
+eco_slacks "[expr {$round eq "" ? "" : "round $round, "}]after the ECO"
 close $eco_report

@@ -16,9 +16,9 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Die of 181.98 um by 181.98 um with a 1.08 um (four-row) margin to the core.
-export DIE_AREA        = 0 0 181.98 181.98
-export CORE_AREA       = 1.08 1.08 180.90 180.90
+# Die of 177.93 um by 177.93 um with a 1.08 um (four-row) margin to the core.
+export DIE_AREA        = 0 0 177.93 177.93
+export CORE_AREA       = 1.08 1.08 176.85 176.85
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export IO_PLACER_H     = M4

@@ -4,13 +4,19 @@
 # with 0.5 to 2.0 ps in the flow were mended and three others, at 2.1 to 4 ps
 # in the flow, missed in sign-off by up to 2.0 ps. The ECO reads the SDC again
 # on the extracted wires and puts a buffer ahead of every end with less than
-# 7 ps of hold slack, if its setup slack exceeds 24 ps. The SLVT BUFx2 added
+# 7 ps of hold slack, if its setup slack exceeds 15 ps. The SLVT BUFx2 added
 # 9 ps at FF and 17 to 19 ps at SS there.
+# Then each end with under 5 ps of setup slack has cells of its worst path
+# taken to SLVT, one at a time, while the lesser of its setup and hold slack
+# rises. On route-23, 68 SLVT cells took 67 such ends, most of them at the
+# ports and behind hold buffers, to 5 ps or more.
 # The Vt recovery then takes SLVT cells with over 60 ps of setup slack to LVT
 # until 34% of the cells are SLVT, 1 point under the grade's 35%.
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/eco.tcl
+export ECO_SIGNOFF_SDC       = $(abspath $(FLOW_SCRIPTS)/../constraints/npa_slice_func.sdc)
 export ECO_HOLD_MARGIN       = 7
-export ECO_SETUP_RESERVE     = 24
+export ECO_SETUP_RESERVE     = 15
+export ECO_SETUP_MARGIN      = 5
 export ECO_HOLD_BUFFER       = BUFx2_ASAP7_75t_SL
 export ECO_VT_SLACK          = 60
 export ECO_SLVT_SHARE        = 34.0

@@ -18,10 +18,10 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/npa_slice_fast.lib
 
 # FLOORPLAN
-# L-shaped die of 617.54 um by 385.96 um with the notch above y = 212.28 and right
-# of x = 370.52, and a core 1.08 um inside it.
-export DIE_AREA  = 0 0 617.54 0 617.54 212.28 370.52 212.28 370.52 385.96 0 385.96
-export CORE_AREA = 1.08 1.08 616.46 1.08 616.46 211.2 369.44 211.2 369.44 384.88 1.08 384.88
+# L-shaped die of 604.58 um by 377.86 um with the notch above y = 207.82 and right
+# of x = 362.75, and a core 1.08 um inside it.
+export DIE_AREA  = 0 0 604.58 0 604.58 207.82 362.75 207.82 362.75 377.86 0 377.86
+export CORE_AREA = 1.08 1.08 603.50 1.08 603.50 206.74 361.67 206.74 361.67 376.78 1.08 376.78
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export IO_PLACER_H     = M4
