@@ -113,8 +113,12 @@ Plan review
        against the 1.4% then planned for it, too little margin for an
        estimate.
      - low
-     - The split is 0.5% in a slice and 1.5% in the top.
-     - The IR check at both levels, with the bump sites as sources
+     - The split is 0.5% in a slice and 1.5% in the top. Checked on the
+       layout, the first bump plan (13 sites 100 um apart) gave 25.9%, so
+       the integration notes now ask for 16 um bumps every 30 um, which
+       read 0.91%.
+     - Sign-off's IR check of the slice, and the project's IR check of the
+       top with those bumps as sources
 
 Later reading
 =============

@@ -4,8 +4,8 @@ Gokarna-NPA integration
 
 Gokarna-NPA is delivered as one hard block (``npa_top``) with four hardened
 slices inside. The chip sees an L-shaped outline whose notch holds the
-detector. The figures below are planned, and the outline is fixed from the
-measured slice at RTL freeze.
+detector. The figures below are those of the routed block (run ``troute-31``),
+and positions are in um from the block's lower-left corner.
 
 Outline
 =======
@@ -15,19 +15,21 @@ Outline
    :widths: 45 55
 
    * - Item
-     - Planned value
+     - Value
    * - Bounding box
-     - 547.2 x 342.0 um (W = 1.6 H)
+     - 604.58 x 377.86 um (W = 1.6 H)
    * - Notch (detector)
-     - upper right, x above 328.3 um and y above 188.1 um, 218.9 x 153.9 um
+     - upper right, x above 362.75 um and y above 207.82 um, 241.83 x 170.04 um
    * - Block area
-     - 0.153 mm\ :sup:`2`
+     - 0.187 mm\ :sup:`2`
    * - Signal layers
      - M1 to M7
    * - Power layers
      - M8 and M9, power only
 
 The notch is outside the block, and the block places no cell or wire in it.
+The block's abstract has its obstructions on the L alone, so the notch stays
+free for the detector.
 
 Pins
 ====
@@ -39,16 +41,19 @@ Pins
    * - Edge
      - Ports
    * - Left
-     - ``smp_*``, ``reg_*``, ``reg_clk``, ``reg_rst_n``
+     - ``smp_*`` (y 185 to 207 um, beside the backbone), ``core_rst_n``
+       (y 239 um), ``reg_*``, ``reg_clk`` and ``reg_rst_n`` (y 358 to 366 um)
    * - Bottom
-     - ``sd_*`` under the east strip (x above 510 um), ``core_clk`` at the
-       mouth of the channel between slices 0 and 1 (x near 175 um),
-       ``core_rst_n``, ``scan_en``, ``scan_mode``, and the scan chains of
-       slices 0 to 2 beneath each slice
+     - ``core_clk`` at the mouth of the channel between slices 0 and 1
+       (x 193 um), ``sd_*`` at the mouth of the channel between slices 1 and
+       2 (x 376 to 384 um), and the scan chains of slices 0 to 2 beneath each
+       slice
    * - Top
-     - Scan chains of slice 3 and of the top
+     - ``scan_en``, ``scan_mode`` (x 257 to 270 um), and the scan chains of
+       slice 3 and of the top
    * - Notch, both inner edges
-     - ``tap_*``, within about 30 um of the notch corner at (328.3, 188.1)
+     - ``tap_*``, within 27 um of the notch corner at (362.75, 207.82); some
+       of the top's own scan pins lie further out on the notch's lower edge
 
 All outputs leave flops and all inputs enter flops. The specification
 gives each port's budget as a share of its clock period, counted from the mean
@@ -72,8 +77,10 @@ Clocks and resets
 
 - ``core_clk`` runs at 1.4 GHz and ``reg_clk`` at 250 MHz, asynchronous to
   each other. In scan shift both run at 200 MHz.
-- The block's planned clock insertion is 550 ps against a limit of 650 ps,
-  and the chip's clock tree must balance its other sinks against that.
+- The block's clock insertion, from ``core_clk`` to its registers and
+  SRAMs, is 485 to 565 ps at SS (flat timing of ``troute-31``), against a
+  limit of 650 ps. The chip's clock tree must balance its other sinks against
+  that.
 - Both resets are active low and asynchronous at the pins, and are
   synchronized inside. Both clocks must run while a reset is asserted, for at
   least the minimum lengths in the interface notes.
@@ -83,20 +90,24 @@ Clocks and resets
 Power
 =====
 
-The block has ``VDD`` and ``VSS`` on an M8 and M9 mesh and is fed from bump
-sites over the block. The bump sites below are a planned estimate and are
-replaced by the chip's bump map.
+The block has ``VDD`` and ``VSS`` on an M8 and M9 mesh, with M9 straps of
+1.6 um every 10 um. It draws 522.7 mW at the workload (sign-off), 2.8 W/mm\ :sup:`2`
+over the L, so it must be fed from bumps spread over the whole block, not
+from its edges.
 
-- VDD and VSS bumps alternate on a 100 um grid.
-- The grid starts at (73.6, 71.0) um, which centres five columns and three
-  rows in the bounding box.
-- The two sites that fall in the notch are dropped, which leaves 13 sites.
+The block's own IR check (make check-top-ir) feeds it from 16 um bumps on a
+30 um grid, VDD and VSS alternating like a checkerboard, which the chip's
+bump map must match or improve on. On ``troute-31`` that reads 0.886% on VDD
+and 0.913% on VSS against the top's share of 1.5%. The same check read
+1.24% and 1.65% with a 40 um grid, 2.09% and 2.42% with 50 um, and 13.7% and
+25.9% with the 100 um grid of 13 sites that these notes first planned.
 
 The static IR limit of 2% per rail is shared as 1.5% in the top and 0.5% in
-each slice, and the block's analysis takes the bump sites as ideal sources.
+each slice.
 
 Hand-off views
 ==============
 
-The build produces GDS, LEF, Liberty, the netlist, SPEF and the SDC of the
-block. The README gives the targets against the measured results.
+``make handoff`` collects the GDS, LEF, Liberty (slow, typical and fast,
+each written in a session of its own), netlist, SPEF and SDCs of the block and
+of the slice. The README gives the targets against the measured results.

@@ -3,6 +3,8 @@ set top_limit_pct 1.5
 set piece_length 5.4 ;# um, the slice's own strap pitch
 set spread_limit 4.0 ;# largest V6 cut current over a pin piece's share
 set listed_limit 95.0 ;# % of the top's non-filler standard cells
+set bump_pitch $::env(CHECK_BUMP_PITCH) ;# um, VDD and VSS alternating
+set bump_size $::env(CHECK_BUMP_SIZE) ;# um
 set failures 0
 
 proc report {name passed detail} {
@@ -32,6 +34,7 @@ proc read_csv {path} {
 
 proc run_checks {} {
   global supply_voltage top_limit_pct piece_length spread_limit listed_limit slice_power_mw top_power_tsv
+  global bump_pitch bump_size
   set db [ord::get_db]
   set tech [$db getTech]
   set block [ord::get_db_block]
@@ -239,16 +242,58 @@ proc run_checks {} {
     [llength $slices] $slice_power_mw [expr {1000.0 * $top_cells_w}]]
   set slice_current [expr {$slice_power_mw / 1000.0 / $supply_voltage}]
 
+  # BUMPS
+  # The chip feeds the block from bumps on a square grid centred on the
+  # bounding box, VDD and VSS alternating like a checkerboard. Sites in the
+  # notch are left out.
+  set die [$block getDieArea]
+  set width [expr {[$die dx] / $units}]
+  set height [expr {[$die dy] / $units}]
+  set columns [expr {int(floor($width / $bump_pitch))}]
+  set rows [expr {int(floor($height / $bump_pitch))}]
+  set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2.0}]
+  set y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2.0}]
+  set notch_x $width
+  set notch_y $height
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+      set notch_x [expr {$x / $units}]
+      set notch_y [expr {$y / $units}]
+    }
+  }
+  set half [expr {$bump_size / 2.0}]
+  set sites {VDD {} VSS {}}
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set x [expr {$x0 + $column * $bump_pitch}]
+      set y [expr {$y0 + $row * $bump_pitch}]
+      if {$x + $half > $notch_x && $y + $half > $notch_y} {
+        continue
+      }
+      dict lappend sites [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}] [list $x $y]
+    }
+  }
+
   # SOLVE
-  # The nets are fed over the whole of the top's M9 pin shapes.
   set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
   set_pdnsim_net_voltage -net VSS -voltage 0.0
   foreach net {VDD VSS} {
     set net_voltage [expr {$net eq "VDD" ? $supply_voltage : 0.0}]
+    set source_file [file join $work $net.vsrc]
+    set channel [open $source_file w]
+    foreach site [dict get $sites $net] {
+      puts $channel [format "%.3f,%.3f,%g,%g" {*}$site $bump_size $net_voltage]
+    }
+    close $channel
+    puts "top_ir: $net fed from [llength [dict get $sites $net]] bumps of $bump_size um on a $bump_pitch um grid"
+    if {[llength [dict get $sites $net]] == 0} {
+      error "no bump site for $net"
+    }
     set voltage_file [file join $work $net.voltage.csv]
     set current_file [file join $work $net.current.csv]
     file delete $voltage_file $current_file
-    analyze_power_grid -net $net -source_type FULL -voltage_file $voltage_file \
+    analyze_power_grid -net $net -vsrc $source_file -voltage_file $voltage_file \
       -enable_em -em_outfile $current_file
 
     # Worst drop over every pin on the net, the slices' terminals included.

@@ -104,8 +104,13 @@ SLICE_SIGNOFF_REPORT ?= build/signoff/npa_slice/report.json
 TOP_POWER_TSV ?= build/signoff/npa_top/power/instances.tsv
 TOP_IR_WORK ?= $(LAYOUT_CHECK_WORK)/npa_top/top_ir
 slice_power_mw = python3 -c 'import json, sys; print(float(json.load(open(sys.argv[1]))["figures"]["power_mw"]))' $(1)
+# The chip's bump map is not known yet, so the check feeds the top from the
+# grid that the integration notes require: 16 um bumps every 30 um, VDD and
+# VSS alternating.
+TOP_BUMP_PITCH ?= 30
+TOP_BUMP_SIZE  ?= 16
 TOP_IR_CHECK = $(TOP_CHECK) RUN_SCRIPT=$(abspath scripts/check_top_ir.tcl) CHECK_DB=$(TOP_RESULTS)/$(STAGE).odb \
-  CHECK_TOP_POWER_TSV=$(abspath $(TOP_POWER_TSV))
+  CHECK_TOP_POWER_TSV=$(abspath $(TOP_POWER_TSV)) CHECK_BUMP_PITCH=$(TOP_BUMP_PITCH) CHECK_BUMP_SIZE=$(TOP_BUMP_SIZE)
 
 check-top-ir:
 	@power=$$($(call slice_power_mw,$(SLICE_SIGNOFF_REPORT))) || { echo "FAIL  top_ir: no power_mw in $(SLICE_SIGNOFF_REPORT)"; exit 1; }; \
