@@ -74,3 +74,9 @@ troute-27,2026-12-24,npa_top,final,aafd285,7.6,0.0,6.4,,0,,,slew ECO at double w
 troute-28,2026-12-24,npa_top,final,aafd285,8.1,0.0,6.8,,0,,,slice 2 target-set flops in the east strip; port buffers after the gates; sign-off equiv found loops through the ports
 troute-29,2026-12-24,npa_top,final,47dec3b,8.1,0.0,6.8,,0,,,chain-end nets renamed after the port; layout as troute-28; the layout of the whole sign-off run
 route-19,2026-12-24,npa_slice,final,7ce3bd4,0.7,0.0,5.5,,0,106059,,Vt recovery: 1736 SLVT cells to LVT; SLVT 35.6% to 34.0%
+route-20,2026-12-24,npa_slice,final,2513164,-5.7,-6.4,3.0,,0,107919,19101,176.58 um outline from RTL freeze; 62.8% utilization; update outputs miss; dropped
+route-21,2026-12-24,npa_slice,final,2513164,-3.1,-6.8,2.6,,0,107814,,177.93 um outline from route-20's area; 61.7%; sample input behind an RVT BUFx2 misses
+route-22,2026-12-24,npa_slice,final,3140dae,-3.0,-3.0,5.1,,0,107843,,ECO setup swaps and setup reserve 15 ps; ECO timed scan_en free and missed an accumulator path that the final report reads
+route-23,2026-12-24,npa_slice,final,3140dae,5.0,0.0,5.1,,0,107843,,second hold round and setup swaps under the functional SDC; SIGNOFF PASS (setup +5.08 ps hold +0.65 ps)
+troute-30,2026-12-24,npa_top,final,3140dae,16.5,0.0,6.2,,0,47577,,L of 604.58 x 377.86 um on route-23; flat hold -3.3 ps at FF on scan_in[127]
+troute-31,2026-12-24,npa_top,final,3140dae,12.3,0.0,12.0,,0,47642,,second hold round at 12 ps under the functional SDC; 65 buffers; flat hold +2.3 ps
