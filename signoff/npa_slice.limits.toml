@@ -26,3 +26,8 @@ top_layer = "M6"
 
 [power]
 macro_mw.fakeram7_256x32 = 1.2
+
+# Outline at RTL freeze: 177.93 um square, from 62% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31700

@@ -82,3 +82,8 @@ max = 9216
 [[goal]]
 figure = "bench_commit_cycles"
 max = 64
+
+# Outline at RTL freeze: the L of 604.58 by 377.86 um, bounding box of the slices at 62%
+[[goal]]
+figure = "die_area_um2"
+max = 228500
