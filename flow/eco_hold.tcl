@@ -28,13 +28,7 @@ proc eco_say {text} {
 }
 
 # Parasitics reach timing through a SPEF, one reading for each corner.
-proc eco_extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
+source $::env(FLOW_SCRIPTS)/eco_extract.tcl
 
 proc eco_slacks {when} {
   upvar eco_report eco_report

@@ -92,6 +92,7 @@ TOP_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorpla
   flow/tapcell.tcl:2_3_floorplan_tapcell.odb flow/scan_stitch.tcl:3_1_place_gp_skip_io.odb \
   flow/top_scan_stitch.tcl:3_1_place_gp_skip_io.odb flow/top/pins.tcl:3_2_place_iop.odb flow/top_place_post.tcl:3_3_place_gp.odb \
   flow/place_repair.tcl:3_5_place_dp.odb flow/top_cts_pre.tcl:4_1_cts.odb flow/top_cts_post.tcl:4_1_cts.odb \
+  flow/top/route_setup.tcl:5_1_grt.odb $(PNR_ROUTE_HOOK):5_1_grt.odb flow/eco_extract.tcl:5_2_route.odb \
   flow/top_final_pre.tcl:6_final.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_setup.tcl:5_2_route.odb flow/top/eco.tcl:5_2_route.odb flow/top/eco.mk:5_2_route.odb
 
 define redo_after_hooks
@@ -122,7 +123,8 @@ place-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 # Clock tree and routing from the placed slice, through GDS. The settings
 # file of these stages restarts the slice from its clock tree.
 SLICE_ROUTE_HOOKS = flow/slice/route.mk:4_1_cts.odb flow/slice/cts_setup.tcl:4_1_cts.odb $(PNR_CTS_HOOK):4_1_cts.odb \
-  flow/slice/cts_finish.tcl:4_1_cts.odb flow/slice/route_layers.tcl:5_1_grt.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_setup.tcl:5_2_route.odb flow/eco_vt.tcl:5_2_route.odb flow/slice/eco.tcl:5_2_route.odb flow/slice/eco.mk:5_2_route.odb
+  flow/slice/cts_finish.tcl:4_1_cts.odb flow/slice/route_layers.tcl:5_1_grt.odb $(PNR_ROUTE_HOOK):5_1_grt.odb \
+  flow/eco_extract.tcl:5_2_route.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_setup.tcl:5_2_route.odb flow/eco_vt.tcl:5_2_route.odb flow/slice/eco.tcl:5_2_route.odb flow/slice/eco.mk:5_2_route.odb
 
 .PHONY: cts-slice grt-slice route-slice picture-slice-routed
 
@@ -142,6 +144,7 @@ SLICE_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75
 route-slice: grt-slice
 	$(SLICE_MAKE) FILL_CELLS="$(SLICE_FILL_CELLS)" $(SLICE_RESULTS)/6_final.def
 	$(SLICE_MAKE) FILL_CELLS="$(SLICE_FILL_CELLS)" $(call keep_gds,$(SLICE_RESULTS)) finish
+	$(SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/final_spef.tcl) RUN_LOG_NAME_STEM=6_final_spef
 	$(SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/slice/route_report.tcl) RUN_LOG_NAME_STEM=6_route_figures \
 	  REPORT_SDC=$(abspath $(SLICE_SDC))
 
@@ -184,6 +187,7 @@ route-top: place-top
 	$(call redo_after_hooks,$(TOP_RESULTS),$(TOP_HOOKS))
 	$(TOP_MAKE) cts route $(TOP_RESULTS)/6_final.def
 	$(TOP_MAKE) $(call keep_gds,$(TOP_RESULTS)) finish
+	$(TOP_MAKE) run RUN_SCRIPT=$(abspath flow/final_spef.tcl) RUN_LOG_NAME_STEM=6_final_spef
 	$(TOP_MAKE) run RUN_SCRIPT=$(abspath flow/top_route_report.tcl) RUN_LOG_NAME_STEM=6_route_figures
 
 # The engine's own views for the chip, written as the slice's are.

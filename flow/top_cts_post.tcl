@@ -5,8 +5,10 @@ proc is_repeater {inst} {
 }
 
 # TRUNK AND LEAF NETS
-# A trunk net drives only repeaters of the tree.
-proc clock_nets {block port} {
+# A trunk net drives only repeaters of the tree. For the trunk rule, the
+# slices' clock pins count as repeaters, since each slice's own tree goes on
+# below them, and the walk goes on through the clock gates to the gated tree.
+proc clock_nets {block port {through_slices 0}} {
   set root [[$block findBTerm $port] getNet]
   set found {}
   set queue [list $root]
@@ -19,6 +21,10 @@ proc clock_nets {block port} {
         continue
       }
       set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {$through_slices && [$master isBlock] && ![string match fakeram* [$master getName]]} {
+        continue
+      }
       if {[is_repeater $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -27,6 +33,9 @@ proc clock_nets {block port} {
         }
       } else {
         set trunk 0
+        if {$through_slices && [string match ICG* [$master getName]]} {
+          lappend queue [[$inst findITerm GCLK] getNet]
+        }
       }
     }
     dict set found [$net getName] $trunk
@@ -121,21 +130,26 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # TRUNK RULE
-# Every clock net above the leaf drivers gets double width and spacing.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Every clock net above the leaf drivers gets a wide rule on the trunk layers,
+# the slices' clock pins included. A double width is no legal width on M6 or
+# M7, and the router then wrote every trunk wire at the layer's own width
+# (troute-31), so the rule takes the next width of the width tables and the
+# spacing that the spacing tables ask of it.
+create_ndr -name $::env(CLOCK_TRUNK_RULE) -width $::env(CLOCK_TRUNK_WIDTH) \
+  -spacing $::env(CLOCK_TRUNK_SPACING)
 set trunks 0
 set leaves 0
 foreach port {core_clk reg_clk} {
-  dict for {name trunk} [clock_nets $block $port] {
+  dict for {name trunk} [clock_nets $block $port 1] {
     if {$trunk} {
-      assign_ndr -ndr clock_trunk -net $name
+      assign_ndr -ndr $::env(CLOCK_TRUNK_RULE) -net $name
       incr trunks
     } else {
       incr leaves
     }
   }
 }
-puts "clock tree: $trunks trunk nets, $leaves leaf nets"
+puts "clock tree: $trunks trunk nets under $::env(CLOCK_TRUNK_RULE), $leaves leaf nets"
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -83,6 +83,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 # (troute-20). The margin is 6 ps, and the ECO after routing mends what
 # extraction then shows.
 export HOLD_SLACK_MARGIN = 6
+# Width and spacing tables of M6 and M7 give 0.16 um as the next width and
+# 0.072 um of spacing beside it.
+export CLOCK_TRUNK_RULE    = clock_trunk
+export CLOCK_TRUNK_WIDTH   = M6 0.16 M7 0.16
+export CLOCK_TRUNK_SPACING = M6 0.072 M7 0.072
+export CLOCK_TRUNK_LAYERS  = M6-M7
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_setup.tcl
 
 # FINISH
 # The slices' layout comes from the routed slice. Without it the merge stops.
