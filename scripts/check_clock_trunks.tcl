@@ -1,6 +1,7 @@
 set level $::env(CHECK_LEVEL)
 set trunk_layers [dict get {slice {M5 M6} top {M6 M7}} $level]
 set share_limit 90.0
+set access_reach 2.0
 set failures 0
 
 proc report {name passed detail} {
@@ -69,15 +70,26 @@ proc trunk_nets {block} {
 }
 
 proc run_checks {} {
-  global level trunk_layers share_limit
+  global level trunk_layers share_limit access_reach
   set block [ord::get_db_block]
   set units [expr {double([$block getDbUnitsPerMicron])}]
   lassign [trunk_nets $block] trunks leaves
   puts "clock trunks: $level [file tail $::env(CHECK_DB)], [llength $trunks] trunk nets and $leaves leaf nets, trunk layers $trunk_layers"
 
   # ROUTED LENGTH BY LAYER
-  # Via shapes carry no length, so only wire segments are summed.
+  # Via shapes carry no length, so only wire segments are summed. Wire off
+  # the trunk layers is placed by where it lies: on a net from a port (root),
+  # within access_reach of a pin of the net (pin access), or farther out
+  # (hop between buffers).
+  set reach [expr {$access_reach * $units}]
   set by_layer {}
+  set by_place {root 0.0 access 0.0 hop 0.0}
+  set by_width {}
+  set tapered {}
+  set without_rule {}
+  foreach layer $trunk_layers {
+    dict set tapered $layer 0.0
+  }
   set unrouted {}
   set off_layer {}
   set shape [odb::dbShape]
@@ -88,7 +100,26 @@ proc run_checks {} {
       lappend unrouted [$net getName]
       continue
     }
-    set off 0.0
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getBBox]
+    }
+    set root [expr {[llength [$net getBTerms]] > 0}]
+    set rule [$net getNonDefaultRule]
+    set rule_widths {}
+    foreach layer $trunk_layers {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $tech_layer]}]
+      dict set rule_widths $layer [expr {$layer_rule eq "NULL" ? [$tech_layer getWidth] : [$layer_rule getWidth]}]
+    }
+    if {$rule eq "NULL"} {
+      lappend without_rule [$net getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getBBox]
+    }
+    set places {root 0.0 access 0.0 hop 0.0}
+    set layers {}
     $iterator begin $wire
     while {[$iterator next $shape]} {
       if {[$shape isVia]} {
@@ -96,15 +127,38 @@ proc run_checks {} {
       }
       set layer [[$shape getTechLayer] getName]
       set length [expr {[$shape getLength] / $units}]
-      if {![dict exists $by_layer $layer]} {
-        dict set by_layer $layer 0.0
+      dict set by_layer $layer [expr {([dict exists $by_layer $layer] ? [dict get $by_layer $layer] : 0.0) + $length}]
+      if {$layer in $trunk_layers} {
+        set width [expr {min([$shape getDX], [$shape getDY])}]
+        set key [list $layer [format %.3f [expr {$width / $units}]]]
+        dict set by_width $key [expr {([dict exists $by_width $key] ? [dict get $by_width $key] : 0.0) + $length}]
+        if {$width < [dict get $rule_widths $layer]} {
+          dict set tapered $layer [expr {[dict get $tapered $layer] + $length}]
+        }
+        continue
       }
-      dict set by_layer $layer [expr {[dict get $by_layer $layer] + $length}]
-      if {$layer ni $trunk_layers} {
-        set off [expr {$off + $length}]
+      if {$root} {
+        set place root
+      } else {
+        set place hop
+        foreach box $pins {
+          if {[$shape xMin] >= [$box xMin] - $reach && [$shape xMax] <= [$box xMax] + $reach &&
+              [$shape yMin] >= [$box yMin] - $reach && [$shape yMax] <= [$box yMax] + $reach} {
+            set place access
+            break
+          }
+        }
+      }
+      dict set places $place [expr {[dict get $places $place] + $length}]
+      dict set by_place $place [expr {[dict get $by_place $place] + $length}]
+      if {$layer ni $layers} {
+        lappend layers $layer
       }
     }
-    lappend off_layer [list [$net getName] $off]
+    set off [expr {[dict get $places root] + [dict get $places access] + [dict get $places hop]}]
+    if {$off > 0} {
+      lappend off_layer [list [$net getName] $off $places [lsort $layers]]
+    }
   }
 
   set total 0.0
@@ -115,15 +169,29 @@ proc run_checks {} {
     if {$layer in $trunk_layers} {
       set on [expr {$on + $length}]
     }
-    puts [format "      %-4s %10.1f um" $layer $length]
+    puts [format "      %-4s %10.2f um" $layer $length]
   }
   report routed [expr {[llength $trunks] > 0 && [llength $unrouted] == 0}] \
     "[expr {[llength $trunks] - [llength $unrouted]}] of [llength $trunks] trunk nets routed [lrange $unrouted 0 3]"
   set share [expr {$total > 0 ? 100.0 * $on / $total : 0.0}]
   report trunk-layers [expr {$total > 0 && $share >= $share_limit}] \
-    [format "%.1f%% of %.1f um on %s (at least %.0f%%)" $share $total [join $trunk_layers -] $share_limit]
-  foreach entry [lrange [lsort -real -decreasing -index 1 $off_layer] 0 4] {
-    puts [format "      %8.1f um off the trunk layers  %s" [lindex $entry 1] [lindex $entry 0]]
+    [format "%.2f%% of %.2f um on %s (at least %.0f%%)" $share $total [join $trunk_layers -] $share_limit]
+  # WIDTHS ON THE TRUNK LAYERS
+  # Wire narrower than its net's rule asks on the layer is taper.
+  puts "      [llength $without_rule] trunk nets without a non-default rule [lrange [lsort $without_rule] 0 19]"
+  foreach key [lsort -index 1 -real [lsort -index 0 [dict keys $by_width]]] {
+    puts [format "      %-4s %.3f um wide %10.2f um" {*}$key [dict get $by_width $key]]
+  }
+  foreach layer $trunk_layers {
+    puts [format "      %-4s %.2f um tapered" $layer [dict get $tapered $layer]]
+  }
+  puts [format "      off the trunk layers: %.2f um at the root, %.2f um of pin access within %.1f um of a pin, %.2f um of hops between buffers" \
+    [dict get $by_place root] [dict get $by_place access] $access_reach [dict get $by_place hop]]
+  puts [format "      %d trunk nets with wire off the trunk layers" [llength $off_layer]]
+  foreach entry [lsort -real -decreasing -index 1 $off_layer] {
+    lassign $entry name off places layers
+    puts [format "      %8.2f um off (root %.2f, access %.2f, hop %.2f) on %s  %s" $off \
+      [dict get $places root] [dict get $places access] [dict get $places hop] [join $layers " "] $name]
   }
 }
 

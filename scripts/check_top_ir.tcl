@@ -3,7 +3,7 @@ set top_limit_pct 1.5
 set piece_length 5.4 ;# um, the slice's own strap pitch
 set spread_limit 4.0 ;# largest V6 cut current over a pin piece's share
 set listed_limit 95.0 ;# % of the top's non-filler standard cells
-set bump_pitch $::env(CHECK_BUMP_PITCH) ;# um, VDD and VSS alternating
+set bump_pitch $::env(CHECK_BUMP_PITCH) ;# um, VDD and VSS alternating, or straps
 set bump_size $::env(CHECK_BUMP_SIZE) ;# um
 set failures 0
 
@@ -249,10 +249,13 @@ proc run_checks {} {
   set die [$block getDieArea]
   set width [expr {[$die dx] / $units}]
   set height [expr {[$die dy] / $units}]
-  set columns [expr {int(floor($width / $bump_pitch))}]
-  set rows [expr {int(floor($height / $bump_pitch))}]
-  set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2.0}]
-  set y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2.0}]
+  set columns 0
+  if {$bump_pitch ne "straps"} {
+    set columns [expr {int(floor($width / $bump_pitch))}]
+    set rows [expr {int(floor($height / $bump_pitch))}]
+    set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2.0}]
+    set y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2.0}]
+  }
   set notch_x $width
   set notch_y $height
   foreach point [[$block getDieAreaPolygon] getPoints] {
@@ -280,20 +283,28 @@ proc run_checks {} {
   set_pdnsim_net_voltage -net VSS -voltage 0.0
   foreach net {VDD VSS} {
     set net_voltage [expr {$net eq "VDD" ? $supply_voltage : 0.0}]
-    set source_file [file join $work $net.vsrc]
-    set channel [open $source_file w]
-    foreach site [dict get $sites $net] {
-      puts $channel [format "%.3f,%.3f,%g,%g" {*}$site $bump_size $net_voltage]
-    }
-    close $channel
-    puts "top_ir: $net fed from [llength [dict get $sites $net]] bumps of $bump_size um on a $bump_pitch um grid"
-    if {[llength [dict get $sites $net]] == 0} {
-      error "no bump site for $net"
+    # With straps in place of a pitch, every M9 strap is a source along its
+    # length, as the sign-off IR step feeds the top.
+    if {$bump_pitch eq "straps"} {
+      set feed [list -source_type STRAPS]
+      puts "top_ir: $net fed along every strap of the top layer"
+    } else {
+      set source_file [file join $work $net.vsrc]
+      set channel [open $source_file w]
+      foreach site [dict get $sites $net] {
+        puts $channel [format "%.3f,%.3f,%g,%g" {*}$site $bump_size $net_voltage]
+      }
+      close $channel
+      puts "top_ir: $net fed from [llength [dict get $sites $net]] bumps of $bump_size um on a $bump_pitch um grid"
+      if {[llength [dict get $sites $net]] == 0} {
+        error "no bump site for $net"
+      }
+      set feed [list -vsrc $source_file]
     }
     set voltage_file [file join $work $net.voltage.csv]
     set current_file [file join $work $net.current.csv]
     file delete $voltage_file $current_file
-    analyze_power_grid -net $net -vsrc $source_file -voltage_file $voltage_file \
+    analyze_power_grid -net $net {*}$feed -voltage_file $voltage_file \
       -enable_em -em_outfile $current_file
 
     # Worst drop over every pin on the net, the slices' terminals included.

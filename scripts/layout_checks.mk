@@ -14,9 +14,9 @@ SLICE_CHECK = $(SLICE_MAKE) LOG_DIR=$(LAYOUT_CHECK_WORK)/npa_slice $(LAYOUT_RUN)
 TOP_CHECK = $(TOP_MAKE) LOG_DIR=$(LAYOUT_CHECK_WORK)/npa_top $(LAYOUT_RUN)
 
 .PHONY: check-trunks check-slew check-clock-tree check-flat-timing check-utilization \
-        check-top-ir check-top-ir-test check-layout check-layout-tests
+        check-top-ir check-top-ir-test check-top-ir-variants check-layout check-layout-tests
 
-check-layout: check-trunks check-slew check-clock-tree check-flat-timing check-utilization
+check-layout: check-trunks check-slew check-clock-tree check-flat-timing check-utilization check-crossings
 
 # TRANSITION
 check-slew:
@@ -69,6 +69,16 @@ check-trunks:
 	  CHECK_EDIT= || status=1; \
 	exit $$status
 
+# SLICE CROSSINGS
+# No repeater can stand inside a slice, so a top net over a slice is listed
+# with its worst slew at the slow corner.
+CROSSINGS_CHECK = $(TOP_CHECK) RUN_SCRIPT=$(abspath scripts/check_slice_crossings.tcl) \
+  CHECK_DB=$(TOP_RESULTS)/$(STAGE).odb CHECK_SDC=$(abspath constraints/npa_top_func.sdc)
+
+.PHONY: check-crossings
+check-crossings:
+	@$(CROSSINGS_CHECK) RUN_LOG_NAME_STEM=slice_crossings CHECK_EDIT=
+
 # FLAT TIMING
 # A negative slack fails unless the pending list names its key, such as
 # "flat_timing setup func SS".
@@ -116,6 +126,26 @@ check-top-ir:
 	@power=$$($(call slice_power_mw,$(SLICE_SIGNOFF_REPORT))) || { echo "FAIL  top_ir: no power_mw in $(SLICE_SIGNOFF_REPORT)"; exit 1; }; \
 	$(TOP_IR_CHECK) RUN_LOG_NAME_STEM=top_ir CHECK_SLICE_POWER_MW=$$power CHECK_WORK=$(TOP_IR_WORK) CHECK_EDIT=
 
+# The bump grids that the documents compare, and the sign-off IR step's feed
+# along every M9 strap. Each variant prints its worst drops and fails only if
+# it did not run, since the sparser grids are meant to miss the limit.
+TOP_IR_VARIANTS ?= 30 40 50 100 straps
+check-top-ir-variants:
+	@power=$$($(call slice_power_mw,$(SLICE_SIGNOFF_REPORT))) || { echo "FAIL  top_ir: no power_mw in $(SLICE_SIGNOFF_REPORT)"; exit 1; }; \
+	status=0; \
+	for pitch in $(TOP_IR_VARIANTS); do \
+	  log=$(LAYOUT_CHECK_WORK)/npa_top/top_ir_$$pitch.log; \
+	  $(TOP_CHECK) RUN_SCRIPT=$(abspath scripts/check_top_ir.tcl) CHECK_DB=$(TOP_RESULTS)/$(STAGE).odb \
+	    CHECK_TOP_POWER_TSV=$(abspath $(TOP_POWER_TSV)) CHECK_BUMP_PITCH=$$pitch CHECK_BUMP_SIZE=$(TOP_BUMP_SIZE) \
+	    RUN_LOG_NAME_STEM=top_ir_$$pitch CHECK_SLICE_POWER_MW=$$power CHECK_WORK=$(TOP_IR_WORK)_$$pitch CHECK_EDIT= > /dev/null 2>&1; \
+	  if grep -q "check stopped\|^FAIL  top power" $$log || ! grep -q "^check_top_ir: " $$log; then \
+	    echo "FAIL  top_ir $$pitch: the check did not run, see $$log"; status=1; \
+	  else \
+	    grep -E "^(ok|FAIL)  +VD?D? |^(ok|FAIL)  +VSS " $$log | sed "s/^/$$pitch: /"; \
+	  fi; \
+	done; \
+	exit $$status
+
 check-top-ir-test:
 	@mkdir -p $(CASE_LOGS); \
 	power=$$($(call slice_power_mw,$(SLICE_SIGNOFF_REPORT))) || { echo "FAIL  top_ir: no power_mw in $(SLICE_SIGNOFF_REPORT)"; exit 1; }; \
@@ -147,4 +177,55 @@ check-layout-tests:
 	  CHECK_PENDING=$(abspath tests/cases/flat_timing/pending))) \
 	$(call layout_case,tests/cases/utilization/wide_channel.tcl,$(TOP_CHECK) RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
 	  CHECK_LEVEL=top CHECK_DB=$(TOP_RESULTS)/$(STAGE).odb) \
+	$(foreach case,$(wildcard tests/cases/slice_crossings/*.tcl),$(call layout_case,$(case),$(CROSSINGS_CHECK))) \
+	exit $$status
+
+# HOLD CORRELATION
+# The ten worst hold ends of each mode at SS and FF, from the ECO's reading of
+# the routed level and from the level's last sign-off run, must agree to
+# within HOLD_CORRELATION_TOLERANCE (ps). The two tools' extraction and delay
+# calculation still differ by up to 4.7 ps at the top (run troute-32), under
+# the ECO's hold margins of 7 ps in the slice and 12 ps at the top.
+HOLD_CORRELATION_TOLERANCE ?= 5.0
+SLICE_SIGNOFF_TIMING ?= build/signoff/npa_slice/timing
+TOP_SIGNOFF_TIMING ?= build/signoff/npa_top/timing
+HOLD_CORRELATION_WORK = $(LAYOUT_CHECK_WORK)/hold_correlation
+hold_ends = $(HOLD_CORRELATION_WORK)/$(1)_$(2).tsv
+
+# Level, level's check command, SDC stem, sign-off timing folder, results folder.
+define hold_correlation
+	for mode in func shift; do \
+	  $(2) RUN_SCRIPT=$(abspath scripts/hold_correlation.tcl) RUN_LOG_NAME_STEM=hold_correlation_$$mode \
+	    CHECK_DB=$(5)/$(STAGE).odb CHECK_SDC=$(abspath constraints/$(3))_$$mode.sdc CHECK_MODE=$$mode \
+	    CHECK_WORK=$(HOLD_CORRELATION_WORK)/$(1) CHECK_OUT=$(call hold_ends,$(1),$$mode) > /dev/null || \
+	    { echo "FAIL  hold-correlation $(1): the ECO's reading of $$mode did not run"; status=1; }; \
+	done; \
+	python3 scripts/hold_correlation.py --level $(1) --signoff $(4) --tolerance $(HOLD_CORRELATION_TOLERANCE) \
+	  --eco $(call hold_ends,$(1),func) $(call hold_ends,$(1),shift) || status=1;
+endef
+
+.PHONY: check-hold-correlation check-hold-correlation-test
+check-hold-correlation:
+	@mkdir -p $(HOLD_CORRELATION_WORK); status=0; \
+	$(call hold_correlation,npa_slice,$(SLICE_CHECK),npa_slice,$(SLICE_SIGNOFF_TIMING),$(SLICE_RESULTS)) \
+	$(call hold_correlation,npa_top,$(TOP_CHECK),npa_top,$(TOP_SIGNOFF_TIMING),$(TOP_RESULTS)) \
+	exit $$status
+
+# The bad input is the slice's sign-off reading spoiled by the case's script,
+# against the ECO's reading that check-hold-correlation left.
+check-hold-correlation-test:
+	@status=0; \
+	for case in tests/cases/hold_correlation/*.awk; do \
+	  spoiled=$(CASE_LOGS)/hold_correlation/$$(basename $$case .awk); \
+	  for mode in func shift; do for corner in SS FF; do \
+	    mkdir -p $$spoiled/$$mode/$$corner; \
+	    awk -f $$case $(SLICE_SIGNOFF_TIMING)/$$mode/$$corner/sta.tsv > $$spoiled/$$mode/$$corner/sta.tsv || status=1; \
+	  done; done; \
+	  log=$$spoiled.log; \
+	  if python3 scripts/hold_correlation.py --level npa_slice --signoff $$spoiled --tolerance $(HOLD_CORRELATION_TOLERANCE) \
+	       --eco $(call hold_ends,npa_slice,func) $(call hold_ends,npa_slice,shift) > $$log 2>&1; then \
+	    echo "FAIL  $$case: the check passed a bad input"; status=1; \
+	  elif grep -q "^FAIL  hold-correlation npa_slice" $$log; then echo "ok    $$case refused: $$(grep -m1 '^FAIL' $$log)"; \
+	  else echo "FAIL  $$case: no failure on hold-correlation, see $$log"; status=1; fi; \
+	done; \
 	exit $$status
