@@ -102,18 +102,28 @@ ci:
 	$(MAKE) flow-gate
 	$(MAKE) check-floorplan check-floorplan-test
 	$(MAKE) check-scan-shift check-vt-mix check-own-tests
+	$(MAKE) check-layout check-layout-tests
 	$(MAKE) equiv equiv-test
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on each level and the
-# project's own checks. Each failure here is listed in signoff/pending until it is mended.
+# Every level from a clean checkout to GDS, then the sign-off command on each level, which
+# records its figures in runs/signoff.csv, and the project's own checks. The checks that
+# read only the layouts run beside the sign-off runs; the top's IR and the hold
+# correlation read the sign-off runs' power and timing and come last. Each failure here
+# is listed in signoff/pending until it is mended.
+SIGNOFF_CHECKS_LOG = build/signoff_checks.log
 .PHONY: signoff
 signoff:
 	$(MAKE) grade synth place route
 	status=0; \
-	signoff run signoff/npa_slice.toml -j 4 || status=1; \
-	signoff run signoff/npa_top.toml -j 4 || status=1; \
-	$(MAKE) -k check-reset-xsim check-scan-shift check-vt-mix check-layout check-top-ir equiv || status=1; \
+	$(MAKE) -k check-reset-xsim check-scan-shift check-vt-mix check-floorplan check-layout equiv \
+	  > $(SIGNOFF_CHECKS_LOG) 2>&1 & checks=$$!; \
+	signoff run signoff/npa_slice.toml -j 4 --record || status=1; \
+	signoff run signoff/npa_top.toml -j 4 --record || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_CHECKS_LOG); \
+	$(MAKE) -k check-top-ir check-top-ir-test check-top-ir-variants \
+	  check-hold-correlation check-hold-correlation-test || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
