@@ -188,7 +188,8 @@ route-top: place-top
 	$(TOP_MAKE) cts route $(TOP_RESULTS)/6_final.def
 	$(TOP_MAKE) $(call keep_gds,$(TOP_RESULTS)) finish
 	$(TOP_MAKE) run RUN_SCRIPT=$(abspath flow/final_spef.tcl) RUN_LOG_NAME_STEM=6_final_spef
-	$(TOP_MAKE) run RUN_SCRIPT=$(abspath flow/top_route_report.tcl) RUN_LOG_NAME_STEM=6_route_figures
+	$(TOP_MAKE) run RUN_SCRIPT=$(abspath flow/top_route_report.tcl) RUN_LOG_NAME_STEM=6_route_figures \
+	  REPORT_SDC=$(abspath $(TOP_SDC))
 
 # The engine's own views for the chip, written as the slice's are.
 views-top: route-top

@@ -6,7 +6,15 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# The committed functional SDC is read as sign-off reads it. The flow's own
+# SDC frees scan_en and times the scan outputs at the functional period,
+# where troute-35 read -21.5 ps on them.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef

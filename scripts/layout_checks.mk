@@ -184,7 +184,7 @@ check-layout-tests:
 # The ten worst hold ends of each mode at SS and FF, from the ECO's reading of
 # the routed level and from the level's last sign-off run, must agree to
 # within HOLD_CORRELATION_TOLERANCE (ps). The two tools' extraction and delay
-# calculation still differ by up to 4.7 ps at the top (run troute-32), under
+# calculation still differ by up to 4.7 ps at the top (run troute-34), under
 # the ECO's hold margins of 7 ps in the slice and 12 ps at the top.
 HOLD_CORRELATION_TOLERANCE ?= 5.0
 SLICE_SIGNOFF_TIMING ?= build/signoff/npa_slice/timing
