@@ -114,9 +114,9 @@ Plan review
        estimate.
      - low
      - The split is 0.5% in a slice and 1.5% in the top. Checked on the
-       layout, the first bump plan (13 sites 100 um apart) gave 25.9%, so
-       the integration notes now ask for 16 um bumps every 30 um, which
-       read 0.91%.
+       layout, bumps 100 um apart gave 17.8%, so the integration notes
+       now ask for 16 um bumps every 30 um, which read 1.04% (clean build
+       of commit 20c1c4b).
      - Sign-off's IR check of the slice, and the project's IR check of the
        top with those bumps as sources
 

@@ -4,8 +4,8 @@ Gokarna-NPA integration
 
 Gokarna-NPA is delivered as one hard block (``npa_top``) with four hardened
 slices inside. The chip sees an L-shaped outline whose notch holds the
-detector. The figures below are those of the routed block (run ``troute-31``),
-and positions are in um from the block's lower-left corner.
+detector. The figures below are those of the routed block (run ``troute-35``, rebuilt
+by the clean build of commit 20c1c4b), and positions are in um from the block's lower-left corner.
 
 Outline
 =======
@@ -78,7 +78,7 @@ Clocks and resets
 - ``core_clk`` runs at 1.4 GHz and ``reg_clk`` at 250 MHz, asynchronous to
   each other. In scan shift both run at 200 MHz.
 - The block's clock insertion, from ``core_clk`` to its registers and
-  SRAMs, is 485 to 565 ps at SS (flat timing of ``troute-31``), against a
+  SRAMs, is 486 to 547 ps at SS (flat timing of ``troute-35``), against a
   limit of 650 ps. The chip's clock tree must balance its other sinks against
   that.
 - Both resets are active low and asynchronous at the pins, and are
@@ -90,17 +90,43 @@ Clocks and resets
 Power
 =====
 
-The block has ``VDD`` and ``VSS`` on an M8 and M9 mesh, with M9 straps of
-1.6 um every 10 um. It draws 522.7 mW at the workload (sign-off), 2.8 W/mm\ :sup:`2`
-over the L, so it must be fed from bumps spread over the whole block, not
+The block's supply pins are its M9 straps, and the chip connects to them from
+the layer above M9 through V9 via arrays. The block draws 522.5 mW at the
+workload and 0.7 V (sign-off of the clean build of commit 20c1c4b), 2.8
+W/mm\ :sup:`2` over the L, so each rail must be fed over the whole block, not
 from its edges.
 
-The block's own IR check (make check-top-ir) feeds it from 16 um bumps on a
-30 um grid, VDD and VSS alternating like a checkerboard, which the chip's
-bump map must match or improve on. On ``troute-31`` that reads 0.886% on VDD
-and 0.913% on VSS against the top's share of 1.5%. The same check read
-1.24% and 1.65% with a 40 um grid, 2.09% and 2.42% with 50 um, and 13.7% and
-25.9% with the 100 um grid of 13 sites that these notes first planned.
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Pin layer and direction
+     - M9, vertical straps, 1.6 um wide
+   * - VSS straps
+     - centred at x = 3.08 + 10 k um, 61 straps
+   * - VDD straps
+     - centred at x = 5.68 + 10 k um, 60 straps
+   * - Strap extent
+     - y = 1.07 um to the top edge, and to y = 206.82 um east of the notch's
+       west edge at x = 362.75 um
+   * - Current per rail
+     - 746 mA on average at the workload
+   * - Feed sites
+     - 16 um landing pads on a 30 um grid, VDD and VSS alternating like a
+       checkerboard, 96 a rail, about 7.8 mA each
+   * - Vias
+     - a full V9 array under each pad onto every strap of its rail that it
+       covers (one or two at a 10 um pitch)
+
+The block's own IR check (``make check-top-ir``) feeds it from that grid, with
+each slice's current spread over its supply pins, and reads 1.02% on VDD and
+1.04% on VSS against the top's share of 1.5%. The chip's bump map must match
+it or be denser. From the same check (``make check-top-ir-variants``): a 40 um
+grid reads 1.30% and 1.65%, 50 um reads 2.09% and 2.42%, and 100 um reads
+12.05% and 17.76%. Fed along the whole length of every M9 strap it reads 0.87%
+and 0.88%.
 
 The static IR limit of 2% per rail is shared as 1.5% in the top and 0.5% in
 each slice.

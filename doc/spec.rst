@@ -881,6 +881,18 @@ between the top of ``u_slice2`` and the notch's lower edge is 24.9 um high.
   ``top-1``); at the channel mouth the broadcast reaches T and every slice in
   short hops.
 
+Nets over the slices
+--------------------
+
+No top net crosses a slice. A slice has no row that could take a top repeater, so a net
+across it would run about 178 um unbuffered, and a BUFx3 driving such a net reaches
+148 ps at SS against the 60 ps data limit. The slice's abstract blocks M1 to M6 over its
+whole area, and the top blocks M7 over each slice before global routing, so only the top's
+M7, M8 and M9 power straps lie over a slice. Every top net, clock trunks included, runs in
+the channels, the strips and T, where repeaters can stand. The layout check lists each top
+signal net that has wire over a slice, with its driver and its worst slew at SS, and fails
+above 60 ps.
+
 Clock plan
 ==========
 
@@ -888,8 +900,11 @@ Clock plan
 ``u_slice0`` and ``u_slice1``. The top trunk runs up that channel, buffered at
 the pin and about every 70 um, to a driver at the backbone junction, and then
 in balanced branches on M6 and M7 to the four slice clock pins and to T. In a
-slice the trunk runs on M5 and M6 to the leaf buffers. Trunks get a
-double-width, double-spacing rule. SRAM clock pins hang on the register tree.
+slice the trunk runs on M5 and M6 to the leaf buffers. Trunks get a wide rule at
+the next width that the layers' width tables allow (0.12 um on M5, 0.16 um on M6
+and M7) with the 0.072 um spacing that their spacing tables ask beside it, and
+they keep to their layers in detailed routing too. SRAM clock pins hang on the
+register tree.
 T's own leaves are delayed to match the slices' internal latency given by
 their timing views. ``reg_clk`` enters on the left edge beside the register
 port.
@@ -931,16 +946,18 @@ over its whole area from the top's M7 straps, so its current travels at most
 about one strap pitch inside the slice. The top's current crosses the M9 and
 M8 mesh from the bump sites, so most of the drop lies in the top.
 
-The top draws about 2.8 W/mm\ :sup:`2`, so its bumps must be dense. We
-checked the routed top with the bumps as ideal sources on M9 (runs/outline.rst):
+The top draws about 2.8 W/mm\ :sup:`2`, so its bumps must be dense. The
+project's IR check of the routed top (``make check-top-ir-variants``, clean
+build of commit 20c1c4b) feeds the grid from bumps as ideal sources on M9:
 
 =================================  ==========  ==========
-Bumps, VDD and VSS alternating     VDD drop    VSS drop
+Feed, VDD and VSS alternating      VDD drop    VSS drop
 =================================  ==========  ==========
-13 sites, 100 um grid              13.7%       25.9%
+16 um bumps, 100 um grid           12.05%      17.76%
 16 um bumps, 50 um grid            2.09%       2.42%
-16 um bumps, 40 um grid            1.24%       1.65%
-16 um bumps, 30 um grid            0.886%      0.913%
+16 um bumps, 40 um grid            1.30%       1.65%
+16 um bumps, 30 um grid            1.02%       1.04%
+every M9 strap along its length    0.87%       0.88%
 =================================  ==========  ==========
 
 The integration notes ask for the 30 um grid, and the project's IR check of

@@ -101,25 +101,26 @@ Router DRC        0           0           0
 The top's IR drop with bumps
 ----------------------------
 
-The project's IR check of the top fed each net over all of the top's M9 straps, which
-stand for a bump at every strap and read 0.743% on VDD and 0.746% on VSS on
-``troute-31``. The bump plan of the integration notes had 13 sites on a 100 um grid. Fed
-from those sites, the same check read 95.9 mV (13.7%) on VDD and 181.4 mV (25.9%) on VSS,
-at 2.8 W/mm\ :sup:`2`. We ran it again with 16 um bumps on finer grids, VDD and VSS
-alternating:
+The project's IR check of the top first fed each net over all of the top's M9 straps,
+which stand for a bump at every strap. The bump plan of the integration notes had 13 sites
+on a 100 um grid, which read over 13% and 25% on ``troute-31``, and finer grids of 16 um
+bumps read less. Those figures came from hand-edited runs of the check, which were not
+kept, so they are replaced here by the runs of ``make check-top-ir-variants`` in the clean
+build of commit 20c1c4b (``troute-35``, runs/clean_build.rst), VDD and VSS alternating:
 
-==============  ==========  ==========
-Grid            VDD drop    VSS drop
-==============  ==========  ==========
-100 um, 13      13.7%       25.9%
-50 um           2.09%       2.42%
-40 um           1.24%       1.65%
-30 um           0.886%      0.913%
-==============  ==========  ==========
+==========================  ==========  ==========
+Feed                        VDD drop    VSS drop
+==========================  ==========  ==========
+100 um, 8 bumps a rail      12.05%      17.76%
+50 um                       2.09%       2.42%
+40 um                       1.30%       1.65%
+30 um                       1.02%       1.04%
+every M9 strap              0.87%       0.88%
+==========================  ==========  ==========
 
-The check now places the bumps itself (16 um every 30 um, make variables
-``TOP_BUMP_PITCH`` and ``TOP_BUMP_SIZE``), and the integration notes ask the chip for that
-grid or a denser one. A bad input with the 100 um grid fails it.
+The check places the bumps itself (16 um every 30 um, make variables ``TOP_BUMP_PITCH``
+and ``TOP_BUMP_SIZE``), and the integration notes ask the chip for that grid or a denser
+one. A bad input with the 100 um grid fails it.
 
 Not checked
 -----------

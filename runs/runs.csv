@@ -80,3 +80,11 @@ route-22,2026-12-24,npa_slice,final,3140dae,-3.0,-3.0,5.1,,0,107843,,ECO setup s
 route-23,2026-12-24,npa_slice,final,3140dae,5.0,0.0,5.1,,0,107843,,second hold round and setup swaps under the functional SDC; SIGNOFF PASS (setup +5.08 ps hold +0.65 ps)
 troute-30,2026-12-24,npa_top,final,3140dae,16.5,0.0,6.2,,0,47577,,L of 604.58 x 377.86 um on route-23; flat hold -3.3 ps at FF on scan_in[127]
 troute-31,2026-12-24,npa_top,final,3140dae,12.3,0.0,12.0,,0,47642,,second hold round at 12 ps under the functional SDC; 65 buffers; flat hold +2.3 ps
+route-24,2026-12-24,npa_slice,final,cf3a90a,5.3,0.0,2.7,,0,,,trunk nets kept to M5-M6 in detailed routing (98.89%); the ECO extracts rule wires at layer width as sign-off does; sign-off timing setup +5.26 ps hold +2.68 ps
+route-25,2026-12-24,npa_slice,final,cf3a90a,5.3,0.0,2.7,,0,,,route-24's layout; final SPEF and timing views extracted as sign-off does
+troute-32,2026-12-24,npa_top,final,cf3a90a,21.4,0.0,9.6,,0,,,trunk rule 0.16 um on M6-M7; M7 blocked over the slices; 20 gated-tree trunk nets still without the rule; sign-off timing
+troute-33,2026-12-24,npa_top,final,cf3a90a,,,,,0,,,rule through the clock gates and to the slices' clock pins: 217 trunk nets under it
+troute-34,2026-12-24,npa_top,final,cf3a90a,3.6,0.0,8.7,,0,,,ECO again on route-25's views; sign-off timing; hold correlation up to 4.7 ps at FF
+troute-35,2026-12-24,npa_top,final,20c1c4b,5.5,0.0,11.2,,0,,,whole top on route-25's views; sign-off timing; route figures now read the functional SDC (flow SDC -21.5 ps on scan outputs)
+clean-1,2026-12-24,npa_slice,final,20c1c4b,5.3,0.0,2.7,,0,107932,12553.8,make signoff from an empty build/ in 7945 s; same DEF as route-25; SIGNOFF PASS
+clean-1,2026-12-24,npa_top,final,20c1c4b,5.5,0.0,11.2,,0,48089,6084.8,same make signoff run; same DEF as troute-35; SIGNOFF OPEN on the two tool: IR rows only

@@ -1,6 +1,33 @@
 Slice sign-off
 ==============
 
+The slice of record is ``route-25``, which the clean build of commit 20c1c4b rebuilt byte
+for byte (runs/clean_build.rst). Its whole run there, with ``-j 4`` and ``--record``, took
+33 minutes::
+
+    SIGNOFF PASS npa_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================  ===================================================  =====================
+Check                      Worst item                                           Limit
+=========================  ===================================================  =====================
+slack                      setup +5.26 ps, cfg_target[21] to target[21], SS     0
+slack                      hold +2.68 ps at FF, cfg_data[52] to tap_data[52]    0
+ir                         0.322% (2.26 mV)                                     0.5%
+power                      119.13 mW at the workload                            none
+mutants                    93.3%, control 95.0%                                 85%, 70%
+coverage                   100% of lines and branches                           90%
+drc                        no marker                                            none
+utilization                61.69%                                               62%
+goals                      die 31,659 um2                                       31,700
+=========================  ===================================================  =====================
+
+Hold rose from +0.65 ps on ``route-23`` once the ECO extracted the trunk as sign-off does
+(runs/closure_margins.rst). 55 ends at FF remain under the ECO's 7 ps margin, port inputs
+whose setup slack is too small for another buffer.
+
+Earlier runs
+------------
+
 We ran the sign-off command whole on the routed slice on 2026-12-24, each time with
 ``-j 4``, on the RTL of commit 4f43942. The first runs were on the 181.98 um slice
 (runs/slice_closure.rst):

@@ -1,66 +1,84 @@
 Top sign-off
 ============
 
-We ran the sign-off command whole on the routed top of run ``troute-31``
-(runs/outline.rst), with the slice of ``route-23``, its views and GDS, on 2026-12-24, with
-``-j 4``, after the slice's own whole run had passed::
-
-    signoff run signoff/npa_top.toml -j 4 --record
-
-Verdict::
+The top of record is ``troute-35``, which the clean build of commit 20c1c4b rebuilt byte
+for byte (runs/clean_build.rst), with the slice of ``route-25``. The sign-off command's
+whole run on it, with ``-j 4`` and ``--record``, after the slice's SIGNOFF PASS::
 
     SIGNOFF OPEN npa_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-It took 84 minutes, most of them in the DRC deck. Every check passes but ir, whose two
-items are open in signoff/pending (below). Levels passes on the slice's own SIGNOFF PASS,
-and the run wrote the top's figures to runs/signoff.csv. The earlier run of record, on
-``troute-29`` with the 181.98 um slice, gave the same verdict with setup +17.0 ps, hold
-+1.9 ps and 517.1 mW.
+Every check passes but ir, whose two items stay open in signoff/pending (below). The run
+took most of its 89 minutes in the DRC deck::
 
-Figures
--------
+    PASS  slack        45 of 45 items passed
+    OPEN  ir           0 of 2 items passed, 1076 s
+    PASS  mutants      2 of 2 items passed, 2425 s
+    PASS  drc          3 of 3 items passed, 5349 s
+    PASS  goals        3 of 3 items passed, 0 s
+
+Figures of ``troute-35``
+------------------------
 
 =========================  =========================================================  ==========
 Check                      Worst item                                                 Limit
 =========================  =========================================================  ==========
-slack                      setup +17.8 ps at SS (scan_in[126] to its chain's first    0
-                           flop), hold +11.4 ps at FF (scan_in[127] to its chain's
-                           first flop)
-electrical                 13 of 13 items pass                                        60 ps, 40 ps
-ir                         VDD 2.97% (20.8 mV), VSS 2.98% at u_slice1's centre        1.5%
-ir, project's check        VDD 0.886%, VSS 0.913% at sram_clkbuf_1, 16 um bumps       1.5%
+slack                      setup +5.47 ps at SS (``scan_in[52]`` to ``u_slice1``'s    0
+                           scan input), hold +11.25 ps at FF
+ir                         VDD 2.97% (20.8 mV), VSS 2.97% at u_slice1's centre        1.5%
+ir, project's check        VDD 1.022%, VSS 1.037% at sram_clkbuf_1, 16 um bumps       1.5%
                            every 30 um
-power                      522.7 mW, each slice at 119.1 mW of its own run            none
-coverage                   903 of 903 points, 100% of lines and branches              90%
-equiv, rtl, lvs, gatesim   pass
-mutants                    28 of 30 and 19 of 20 caught                               85%, 70%
-drc                        258 rules, no marker                                       none
+power                      522.51 mW, each slice at 119.13 mW of its own run          none
+coverage, mutants          100% of lines and branches; 93.3% and 95.0%                90%; 85%, 70%
+drc                        no marker                                                  none
+goals                      bounding box 228,447 um2                                   228,500
 =========================  =========================================================  ==========
 
-Lines from the report::
-
-    PASS  slack        45 of 45 items passed, 630 s
-    OPEN  ir           0 of 2 items passed, 1233 s
-    PASS  mutants      2 of 2 items passed, 2756 s
-    PASS  drc          3 of 3 items passed, 5037 s
+Setup at SS went from +17.8 ps on ``troute-31`` to +5.5 ps. The worst ends are top scan
+inputs into the slices' scan pins, whose budget counts from the top registers' mean
+arrival. Sign-off reads the top's tree about 8 ps later than the layout flow does
+(runs/closure_margins.rst).
 
 IR drop
 -------
 
-The IR step reads each slice as a single node at the slice's centre, and currents of 5 to
-8 mA converge along the slice's M6 pins and the top's M8 straps to that column. In the part
-a slice draws its current over all of its M6 pins, through the V6 cuts where the top's M7
-straps cross them. Both rows stay open in signoff/pending with a reason that starts with
-``tool:``. We ran the step again this session on ``troute-29``, with each slice at its own
-run's power, and it read 3.03% and 2.90% as before.
+The sign-off command's own files show each slice's current drawn at one node. In
+ir/VDD.voltage.csv each slice is a single row, on M1 at the slice's centre (slice 1 spans
+x = 197.93 to 375.86 um)::
+
+    Instance,Terminal,Layer,X location,Y location,Voltage
+    u_slice0,VDD,M1,98.9970,93.4040,0.685861
+    u_slice1,VDD,M1,286.9170,93.4040,0.679227
+    u_slice2,VDD,M1,474.8370,93.4040,0.679448
+    u_slice3,VDD,M1,98.9970,284.5240,0.685968
+
+and ir/VSS.voltage.csv alike (``u_slice1,VSS,M1,286.9170,93.0200,0.020824``). In
+ir/VDD.current.csv the slice's M6 pins carry the current along their length into that
+column, 3.8 to 3.9 mA a segment at slice 1::
+
+    Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current
+    M6,283.5520,55.6040,M6,286.9170,55.6040,3.878e-03
+    M6,283.5520,125.8040,M6,286.9170,125.8040,3.876e-03
+    M6,283.5520,115.0040,M6,286.9170,115.0040,3.840e-03
+
+The largest segment current is 5.8 mA on VDD, at slice 0's centre column
+(``M6,98.9970,125.8040,M6,99.9520,125.8040,5.816e-03``). In the part a slice draws its
+current over all of its M6 pins, through the V6 cuts where the top's M7 straps cross them.
+Both rows stay open in signoff/pending with a reason that starts with ``tool:``.
 
 The project's own check stands in (``make check-top-ir``, scripts/check_top_ir.tcl). In one
 solve of the top's grid it gives the top's own cells the per-instance power of this run
-(38.07 mW) and each slice the 119.1 mW of its own run, with the slice's M6 supply pins cut
+(37.97 mW) and each slice the 119.13 mW of its own run, with the slice's M6 supply pins cut
 into 5.4 um pieces, and feeds the top from 16 um bumps every 30 um, VDD and VSS alternating,
-as the integration notes require. It reads 0.886% on VDD and 0.913% on VSS. Its bad inputs
-(ten times the slice power, the V6 cuts kept only by the centre column, a truncated power
-file, a 100 um bump grid) all fail it.
+as the integration notes require. It reads 1.022% on VDD and 1.037% on VSS. Fed along every
+M9 strap, as sign-off feeds the top, it reads 0.865% and 0.877%. Its bad inputs (ten times
+the slice power, the V6 cuts kept only by the centre column, a truncated power file, a
+100 um bump grid) all fail it.
+
+Earlier runs
+------------
+
+The run of record before this one was on ``troute-31``, with the same verdict: setup
++17.8 ps, hold +11.4 ps, 522.7 mW, and the same 2.97% and 2.98% in the IR step.
 
 Not done or not checked
 -----------------------

@@ -61,9 +61,12 @@ Wire across a slice
   In ``troute-26`` one net ran 184 um on M7 across slice 2, where no row can take a
   repeater, and ended at 67.1 ps: slice 2's target-set flop stood in the strip under the
   notch and drove the slice's east pin through an inverter that placement put in the south
-  strip. Routing the net again at double width changed nothing (``troute-27``), since the
-  router writes a non-default rule's wires at the default width (DRT-9922, TAPER). Slice
-  2's ``cfg_target`` flops now sit with its landing stages in the east strip.
+  strip. Routing the net again at double width changed nothing (``troute-27``). Double
+  width is no legal width in the width table of M7, as the slice's routing record found for
+  M5 and M6, so the router wrote the rule's wires as taper, with neither its width nor its
+  spacing (DRT-9922, TAPER). Slice 2's ``cfg_target`` flops now sit with its landing stages
+  in the east strip, and since ``troute-32`` M7 is blocked over every slice
+  (runs/closure_margins.rst).
 
 Runs
 ----

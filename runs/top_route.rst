@@ -12,7 +12,10 @@ flow/top/pins.tcl, and the stages that we added are hooks of their own:
   slew aim.
 - flow/top_cts_post.tcl hangs the tap store on the register tree, sources the SDC again so
   that the port budgets count from the built tree, repairs timing and gives the trunk nets
-  a rule of double width and spacing.
+  a rule of double width and spacing. Until ``troute-31`` that rule asked a width that the
+  width tables of M6 and M7 do not allow, and every trunk wire was written at the layer's
+  own width. Since ``troute-32`` it asks 0.16 um with 0.072 um of spacing
+  (runs/closure_margins.rst).
 - flow/top_final_pre.tcl gives M8 and M9 their resistance for the final report's supply
   analysis.
 - flow/top_route_report.tcl reads the final database with its extracted parasitics at both
