@@ -91,5 +91,7 @@ slices, and read 0.865% against 2.97%.
 What was not run
 ----------------
 
-- ``make handoff`` and the top's own views were not part of this build.
+- ``make handoff`` and the top's own views were not part of this build. ``make handoff``
+  ran afterwards on the working build, whose layouts are the same, and wrote every view of
+  both levels.
 - CI has not yet run on these commits.
