@@ -229,3 +229,32 @@ check-hold-correlation-test:
 	  else echo "FAIL  $$case: no failure on hold-correlation, see $$log"; status=1; fi; \
 	done; \
 	exit $$status
+
+# SIZE REPORT
+# Cells of each level by kind (scripts/cell_kinds.tcl), read from every stage
+# database up to STAGE. The top's run counts the slice once for each of its
+# instances and writes the engine's table.
+SIZE_WORK ?= $(LAYOUT_CHECK_WORK)/size_report
+SIZE_RUN = RUN_SCRIPT=$(abspath scripts/cell_breakdown.tcl)
+size_failure = { grep '^FAIL' $(1) || echo "FAIL  size report: no result, see $(1)"; exit 1; }
+
+.PHONY: size-report size-report-test
+size-report:
+	@mkdir -p $(SIZE_WORK); \
+	rm -f $(SIZE_WORK)/npa_slice.tsv $(SIZE_WORK)/npa_top.tsv $(SIZE_WORK)/cell_breakdown.txt; \
+	$(SLICE_CHECK) $(SIZE_RUN) RUN_LOG_NAME_STEM=cell_breakdown CHECK_DB=$(SLICE_RESULTS)/$(STAGE).odb \
+	  CHECK_OUT=$(SIZE_WORK)/npa_slice.tsv CHECK_PARTS= CHECK_TABLE= CHECK_EDIT= > /dev/null || \
+	  $(call size_failure,$(LAYOUT_CHECK_WORK)/npa_slice/cell_breakdown.log); \
+	$(TOP_CHECK) $(SIZE_RUN) RUN_LOG_NAME_STEM=cell_breakdown CHECK_DB=$(TOP_RESULTS)/$(STAGE).odb \
+	  CHECK_OUT=$(SIZE_WORK)/npa_top.tsv CHECK_PARTS=$(SIZE_WORK)/npa_slice.tsv \
+	  CHECK_TABLE=$(SIZE_WORK)/cell_breakdown.txt CHECK_EDIT= > /dev/null || \
+	  $(call size_failure,$(LAYOUT_CHECK_WORK)/npa_top/cell_breakdown.log); \
+	cat $(SIZE_WORK)/cell_breakdown.txt
+
+# Each case spoils the kind map in the slice's run.
+size-report-test:
+	@mkdir -p $(CASE_LOGS); \
+	status=0; \
+	$(foreach case,$(wildcard tests/cases/cell_breakdown/*.tcl),$(call layout_case,$(case),$(SLICE_CHECK) $(SIZE_RUN) \
+	  CHECK_DB=$(SLICE_RESULTS)/$(STAGE).odb CHECK_OUT=$(CASE_LOGS)/cell_breakdown.tsv CHECK_PARTS= CHECK_TABLE=)) \
+	exit $$status
