@@ -258,3 +258,20 @@ size-report-test:
 	$(foreach case,$(wildcard tests/cases/cell_breakdown/*.tcl),$(call layout_case,$(case),$(SLICE_CHECK) $(SIZE_RUN) \
 	  CHECK_DB=$(SLICE_RESULTS)/$(STAGE).odb CHECK_OUT=$(CASE_LOGS)/cell_breakdown.tsv CHECK_PARTS= CHECK_TABLE=)) \
 	exit $$status
+
+# TOP ABSTRACT
+# The abstract opens a corridor from each notch pin to the edge only where no
+# other net's metal lies. The case puts a wire there, which must stop the view.
+.PHONY: views-test
+VIEWS_TEST_DIR = $(abspath build/views_test)
+views-test:
+	@mkdir -p $(VIEWS_TEST_DIR) $(CASE_LOGS)
+	@status=0; \
+	$(foreach case,$(wildcard tests/cases/views/*.tcl), \
+	  message=$$(sed -n '1s/^\# expect FAIL //p' $(case)); log=$(CASE_LOGS)/views_$(basename $(notdir $(case))).log; \
+	  if $(TOP_MAKE) LOG_DIR=$(VIEWS_TEST_DIR) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=case_$(basename $(notdir $(case))) \
+	    CORNERS=fast VIEW_SDC=$(TOP_VIEWS)/npa_top_views.sdc VIEW_DIR=$(VIEWS_TEST_DIR) VIEW_EDIT=$(abspath $(case)) > $$log 2>&1; then \
+	    echo "FAIL  $(case): the view was written over a bad input"; status=1; \
+	  elif grep -q "$$message" $$log; then echo "ok    $(case) refused: $$(grep -m1 "$$message" $$log)"; \
+	  else echo "FAIL  $(case): stopped without '$$message', see $$log"; status=1; fi;) \
+	exit $$status
