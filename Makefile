@@ -99,6 +99,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) route
+	$(MAKE) handoff-views check-handoff check-handoff-test
 	$(MAKE) flow-gate
 	$(MAKE) check-floorplan check-floorplan-test
 	$(MAKE) check-scan-shift check-vt-mix check-own-tests
@@ -127,23 +128,95 @@ signoff:
 	exit $$status
 
 # HAND-OFF VIEWS
-# What chip integration takes: each level's GDS, routed netlist, SPEF and SDCs,
-# and the slice's abstract and timing views, one a corner.
+# What chip integration takes from each level: GDS, the routed database, DEF and
+# netlist, the SPEF, the abstract and the timing views of each corner, and the
+# SDC of each mode with its port delays resolved on the final layout.
 HANDOFF = build/handoff
-.PHONY: handoff
-handoff: route views-top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/npa_slice $(HANDOFF)/npa_top
-	for level in npa_slice npa_top; do \
-	  results=$(FLOW_WORK)/results/asap7/$$level/base; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+HANDOFF_WORK = build/handoff_work
+HANDOFF_LEVELS = npa_slice npa_top
+HANDOFF_SIGNOFF = build/signoff
+HANDOFF_OPENROAD = timeout 1800 $(FLOW_MAKE) OPENROAD_EXE=$(OPENROAD) SLICE_VIEWS=$(SLICE_VIEWS)
+handoff_config = $(abspath flow/$(patsubst npa_%,%,$(1))/config.mk)
+
+# Each mode's SDC is written from a slow-corner session of the source
+# constraints, then read again in a session of its own, and the worst paths of
+# the two must agree.
+define handoff_sdc
+	for mode in func shift; do \
+	  $(HANDOFF_OPENROAD) DESIGN_CONFIG=$(call handoff_config,$(1)) run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) \
+	    RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_source HANDOFF_CORNER=slow \
+	    HANDOFF_NETLIST=$(abspath $(HANDOFF))/$(1)/$(1).v HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)/$(1).spef \
+	    HANDOFF_SDC_IN=$(abspath constraints)/$(1)_$$mode.sdc HANDOFF_SDC_OUT=$(abspath $(HANDOFF))/$(1)/$(1)_$$mode.sdc \
+	    HANDOFF_TIMING=$(abspath $(HANDOFF_WORK))/$(1)_$${mode}_source.tsv > /dev/null || exit 1; \
+	  $(HANDOFF_OPENROAD) DESIGN_CONFIG=$(call handoff_config,$(1)) run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) \
+	    RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_handoff HANDOFF_CORNER=slow \
+	    HANDOFF_NETLIST=$(abspath $(HANDOFF))/$(1)/$(1).v HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)/$(1).spef \
+	    HANDOFF_SDC_IN=$(abspath $(HANDOFF))/$(1)/$(1)_$$mode.sdc \
+	    HANDOFF_TIMING=$(abspath $(HANDOFF_WORK))/$(1)_$${mode}_handoff.tsv > /dev/null || exit 1; \
+	  python3 scripts/check_handoff.py timing $(HANDOFF_WORK)/$(1)_$${mode}_source.tsv \
+	    $(HANDOFF_WORK)/$(1)_$${mode}_handoff.tsv || exit 1; \
 	done
-	cp $(SLICE_VIEWS)/npa_slice.lef $(SLICE_VIEWS)/npa_slice_*.lib $(HANDOFF)/npa_slice/
-	cp $(TOP_VIEWS)/npa_top.lef $(TOP_VIEWS)/npa_top_*.lib $(HANDOFF)/npa_top/
+endef
+
+.PHONY: handoff handoff-views handoff-reports check-handoff check-handoff-test
+handoff: handoff-views
+	$(MAKE) handoff-reports
+
+handoff-views: route views-top
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	for level in $(HANDOFF_LEVELS); do \
+	  results=$(FLOW_WORK)/results/asap7/$$level/base; \
+	  views=$(FLOW_WORK)/views/$$level; \
+	  for suffix in gds v odb def spef; do cp $$results/6_final.$$suffix $(HANDOFF)/$$level/$$level.$$suffix || exit 1; done; \
+	  cp $$views/$$level.lef $$views/$${level}_slow.lib $$views/$${level}_typical.lib $$views/$${level}_fast.lib $(HANDOFF)/$$level/ || exit 1; \
+	done
+	$(call handoff_sdc,npa_slice)
+	$(call handoff_sdc,npa_top)
 	ls -l $(HANDOFF)/*
+
+# Short excerpts of each level's sign-off reports, which must come from a run
+# on the DEF that is handed over.
+handoff-reports:
+	for level in $(HANDOFF_LEVELS); do \
+	  python3 scripts/handoff_reports.py $(HANDOFF_SIGNOFF)/$$level $$level $(HANDOFF)/$$level/$${level}_signoff.txt \
+	    $(FLOW_WORK:$(abspath .)/%=%)/results/asap7/$$level/base/6_final.def || exit 1; \
+	done
+
+# Every view is read back by the open tools. The top reads the slice's
+# abstract and timing views from the hand-off folder.
+check-handoff:
+	rm -rf $(HANDOFF_WORK)/check
+	mkdir -p $(HANDOFF_WORK)/check
+	status=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	  for mode in func shift def; do \
+	    timeout 1800 $(FLOW_MAKE) OPENROAD_EXE=$(OPENROAD) DESIGN_CONFIG=$(abspath flow)/$${level#npa_}/config.mk \
+	      SLICE_VIEWS=$(abspath $(HANDOFF))/npa_slice run RUN_SCRIPT=$(abspath scripts/check_handoff.tcl) \
+	      RUN_LOG_NAME_STEM=check_handoff_$$mode HANDOFF_LEVEL_DIR=$(abspath $(HANDOFF))/$$level HANDOFF_MODE=$$mode > /dev/null; \
+	    cp $(FLOW_WORK)/logs/asap7/$$level/base/check_handoff_$$mode.log $(HANDOFF_WORK)/check/$${level}_$$mode.log; \
+	  done; \
+	  python3 scripts/check_handoff.py views $(HANDOFF) $$level $(PYTHON_EXE) $(HANDOFF_WORK)/check \
+	    $(FLOW_WORK)/results/asap7/$$level/base || status=1; \
+	done; \
+	exit $$status
+
+# A copy of the slice's hand-off whose SPEF stops halfway, at a net boundary,
+# must be refused on its SPEF.
+HANDOFF_TEST = build/handoff_test
+check-handoff-test:
+	rm -rf $(HANDOFF_TEST)
+	mkdir -p $(HANDOFF_TEST)/npa_slice
+	for file in $(abspath $(HANDOFF))/npa_slice/*; do ln -s $$file $(HANDOFF_TEST)/npa_slice/; done
+	rm $(HANDOFF_TEST)/npa_slice/npa_slice.spef
+	python3 tests/cases/handoff/truncate_spef.py $(HANDOFF)/npa_slice/npa_slice.spef $(HANDOFF_TEST)/npa_slice/npa_slice.spef
+	if $(MAKE) check-handoff HANDOFF=$(HANDOFF_TEST) HANDOFF_WORK=$(HANDOFF_TEST)/work HANDOFF_LEVELS=npa_slice \
+	  > $(HANDOFF_TEST)/check.log 2>&1; then \
+	  echo "check-handoff passed a truncated SPEF"; exit 1; fi
+	grep '^FAIL ' $(HANDOFF_TEST)/check.log
+	grep -q '^FAIL  npa_slice_func.log line [0-9]*: CHECK FAIL spef: ' $(HANDOFF_TEST)/check.log || \
+	  { echo "check-handoff failed, but not on the SPEF"; exit 1; }
+	echo "check-handoff refuses the truncated SPEF as it must"
 
 .PHONY: help
 help:
