@@ -99,7 +99,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) route
-	$(MAKE) handoff-views check-handoff check-handoff-test
+	$(MAKE) handoff-views check-handoff check-handoff-test views-test size-report size-report-test
 	$(MAKE) flow-gate
 	$(MAKE) check-floorplan check-floorplan-test
 	$(MAKE) check-scan-shift check-vt-mix check-own-tests
@@ -220,4 +220,4 @@ check-handoff-test:
 
 .PHONY: help
 help:
-	@echo "make grade | synth | place | route | handoff | bench | mutants | early | test | ci | signoff"
+	@echo "make grade | synth | place | route | handoff | check-handoff | size-report | bench | mutants | early | test | ci | signoff"

@@ -189,19 +189,19 @@ Ports
      - Test mode, bypasses the reset synchronizers
    * - ``scan_in``
      - in
-     - 120
+     - 130
      -
      -
-     - Chain inputs, bits [28s+27:28s] for slice s and [119:112] for the top
+     - Chain inputs, bits [28s+27:28s] for slice s and [129:112] for the top
    * - ``scan_out``
      - out
-     - 120
+     - 130
      -
      -
-     - Chain outputs, in the same order
+     - Chain outputs, in the same order. 0 while ``scan_mode`` is low
 
-The chain count (120 = 4 x 28 + 8) is the initial one and is set again from
-the first synthesis.
+The 130 chains are 28 a slice (``SLICE_CHAINS``) and 18 in the top
+(``TOP_CHAINS``), all on ``core_clk`` but chain 129, which is on ``reg_clk``.
 
 Streams
 =======

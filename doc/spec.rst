@@ -254,13 +254,16 @@ the pass and commit figures as ``FIGURE pass_cycles`` and
      - Status
    * - Start latency
      - 9
-     - specified, counted in the RTL
+     - specified, counted in the RTL, measured 9
    * - Pass
      - 2,304
-     - specified, 9,216 / LANES
+     - specified, 9,216 / LANES, measured 2,304
    * - Commit
      - 52
-     - counted in the RTL, limit 64
+     - counted in the RTL, measured 52, limit 64
+
+The measured figures are the testbench's ``FIGURE`` lines in the workload run
+of the clean build of commit 20c1c4b.
 
 The start latency is made of the beat's port flop and count stage, the
 per-slice retiming of ``ctl_start`` (which leaves the top two cycles after the
@@ -550,8 +553,8 @@ Minimum reset lengths
 ---------------------
 
 Each reset must stay low long enough to clear the stages behind it. The
-planned stage counts below are checked against the RTL, and the specified
-lengths leave a margin over them.
+stage counts below are those of the RTL, and the specified lengths leave a
+margin over them.
 
 Core reset (``core_rst_n``):
 
@@ -563,24 +566,25 @@ Core reset (``core_rst_n``):
      - Cycles
    * - Its synchronizer, which asserts at once
      - 0
-   * - Distribution to the slices through the top's retiming flops and the
-       slice's input flop (planned)
-     - 4 ``core_clk``
-   * - Clock gates opened by the reset, enable flop and gate latch
-     - 2 ``core_clk``
+   * - Distribution to the slices, the slice's input flop (the top adds no
+       flop to the reset)
+     - 1 ``core_clk``
+   * - Clock gates, whose latch takes the enable from that flop in the low
+       phase of the same cycle
+     - 0
    * - One edge that clears every flop of the deepest gated pipeline
      - 1 ``core_clk``
    * - Sum
-     - 7 ``core_clk``
+     - 2 ``core_clk``
    * - Register side of the crossing: the first ``reg_clk`` edge, two
        synchronizer stages that may hold an acknowledge, and one edge of margin
      - 1 + 2 + 1 = 4 ``reg_clk``
 
 We specify at least 64 ``core_clk`` cycles and at least 4 ``reg_clk`` cycles.
-The margin over 7 cycles absorbs the retiming stages that layout may add to the
-reset's distribution. At the functional clocks, 64 x 0.714 = 45.7 ns covers
-4 x 4.0 = 16 ns, so the ``reg_clk`` term only decides when ``reg_clk`` runs
-below 1.4 GHz / 16 = 87.5 MHz.
+The margin over 2 cycles would absorb retiming stages added to the reset's
+distribution, of which the release RTL has none. At the functional clocks,
+64 x 0.714 = 45.7 ns covers 4 x 4.0 = 16 ns, so the ``reg_clk`` term only
+decides when ``reg_clk`` runs below 1.4 GHz / 16 = 87.5 MHz.
 
 Register reset (``reg_rst_n``):
 
@@ -613,10 +617,13 @@ The design has full scan. Every flop is a scan flop except the stages of the
 reset synchronizers, which ``scan_mode`` bypasses to the reset pins, so the
 tester holds both resets high during shift. Chains hold at most 400 flops and
 each stays within one clock domain. They are stitched by location after the
-first global placement. The chain counts are set from the first synthesis and
-are 28 a slice and 18 in the top (130 chain inputs at the top). The first
-placement needed 18 to keep the top's 6,250 flops within 400 a chain. The clock
-gates' test enable is ``scan_en``. Shift runs at 200 MHz on both clocks.
+first global placement. The chain counts were set from the first synthesis
+and are 28 a slice and 18 in the top (130 chain inputs at the top). In the
+routed netlists of ``route-25`` and ``troute-35`` a slice has 8,252 scan flops
+in chains of 294 or 295, and the top has 6,211 on ``core_clk`` in 17 chains of
+365 or 366 and 127 on ``reg_clk`` in one chain (traced by the scan shift
+check's chain tracer). The clock gates' test enable is ``scan_en``. Shift runs
+at 200 MHz on both clocks.
 
 Grade
 =====
@@ -681,7 +688,9 @@ Top-level ports
 
 The external delay of a port is a share of its clock's period, counted from
 the mean clock arrival at its port registers. The port registers of an
-interface are kept close to that mean (within 30 ps, planned).
+interface are kept close to that mean (within 30 ps, planned). Sign-off
+reads them within 12.5 ps of it at every corner in the clean build of commit
+20c1c4b.
 
 .. list-table::
    :header-rows: 1
@@ -729,6 +738,81 @@ setup.
 Floorplan
 =========
 
+Size
+----
+
+The plan estimated about 310,000 cells as placed, 70,000 a slice and 30,000
+in the top's own logic. Synthesis gives 62,198 cells a slice and 17,160 in the
+top. The routed layouts hold 107,894 and 48,055, so the engine holds 479,631
+cells. Tie, tap, end-cap, fill and decap cells and the 76 SRAM macros are not
+counted. The figures are from ``make size-report`` on the slice's ``route-25``
+and the top's ``troute-35``, which the clean build of commit 20c1c4b rebuilt
+unchanged (run record "Cells by kind in the routed layouts").
+
+.. list-table:: Routed cells by kind
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Kind
+     - Slice
+     - Top
+     - Engine
+   * - Logic from synthesis
+     - 46,910
+     - 10,625
+     - 198,265
+   * - Flip-flops
+     - 8,252
+     - 6,350
+     - 39,358
+   * - Clock gates
+     - 1
+     - 1
+     - 5
+   * - Scan output gates and buffers
+     - 0
+     - 260
+     - 260
+   * - Port buffers
+     - 203
+     - 423
+     - 1,235
+   * - Slew and fan-out buffers
+     - 28,966
+     - 22,811
+     - 138,675
+   * - Setup repair, buffers
+     - 14,153
+     - 3,561
+     - 60,173
+   * - Setup repair, rebuilt logic
+     - 7,875
+     - 168
+     - 31,668
+   * - Clock tree
+     - 455
+     - 642
+     - 2,462
+   * - Hold buffers
+     - 1,079
+     - 3,214
+     - 7,530
+   * - Total
+     - 107,894
+     - 48,055
+     - 479,631
+
+The growth is almost all buffers, inverters and rebuilt logic. Global
+placement adds 38,656 cells to the slice and 25,715 to the top, over four
+fifths of the growth at each level, because its repair buffers nets for the
+60 ps data transition limit and for the clock period. The two aims cannot be
+told apart in the layout, so these buffers are all counted as slew and fan-out
+buffers. Setup repair then rebuilds logic cones and adds buffers for the
+714 ps cycle under the aging derate, mainly in the slice, where it adds 22,028
+cells while the synthesized logic falls by 7,035. Hold repair adds 3,214
+buffers at the top, whose port and retiming paths run from flop to flop. The
+function is the frozen RTL's, and no cell was added to reach a size.
+
 Slice outline
 -------------
 
@@ -736,8 +820,9 @@ The slice is sized so that the routed slice lands at 62% utilization. The
 clock tree, timing repair, hold buffers and scan add 8 to 24% of the cell area
 after synthesis, so the first placement should sit near 56%.
 
-The plan's estimate (70,000 cells at about 0.115 um\ :sup:`2` each, giving
-a = b = 160 um) was replaced by a measured placement. Placement run
+The first outline, a = b = 160 um, came from the plan's estimate of 70,000
+cells at about 0.115 um\ :sup:`2` each, which the counts under Size replace.
+It was replaced by a measured placement. Placement run
 ``place-3`` (runs/placement.rst) took 18,071 um\ :sup:`2` of cells, taps and
 macros, because the grade's 60 ps transition limit adds many buffers to the
 62,000 synthesized cells. Then:
@@ -767,7 +852,8 @@ in the denser placement. The outline was derived again from that figure:
 - Rounded up to whole rows (651 rows of 0.27 um), the core is 175.77 um.
 - With four rows of margin all round, the slice is a = b = 177.93 um.
 
-The layouts use this outline. Run ``route-23`` holds 61.7% of its core.
+The layouts use this outline. The release slice ``route-25`` holds 61.69% of
+its core (clean build of commit 20c1c4b).
 
 Each buffer's nine macros form a block of two rows on the south edge, banks 0
 to 4 below and 5 to 8 above. The soft-decision block is on the west and the
@@ -856,8 +942,10 @@ bounding box, and every channel and strip keeps its width.
 Slice 3 is mirrored about the x axis, so its north pins face the backbone, its
 update port lies next to T and its scan pins face the top edge. The die is a
 true six-point L, and no rows are made in the notch. The channels measured on
-the placed top of run ``troute-31`` are 9.99 um between the bottom slices and
-11.99 um for the backbone.
+the release top ``troute-35`` are 9.99 um between the bottom slices and
+11.99 um for the backbone. Its DEF places the slices at (10.032, 5.040),
+(197.952, 5.040), (385.872, 5.040) and (10.032, 194.958), the points of the
+placement grid nearest the table's values.
 
 The top logic region T lies above ``u_slice1``, from x = s + a = 187.93 um to
 0.6 W = 362.75 um and from y = g + b + cb = 194.93 um to H, which makes it
@@ -871,10 +959,10 @@ between the top of ``u_slice2`` and the notch's lower edge is 24.9 um high.
   update ports reach.
 - The tap store sits in T's south-east corner by the notch corner, as two
   columns of two ``fakeram_256x64`` (16.72 x 42.0 um each) with every pin
-  facing west, 8.64 um between the columns and 10.8 um to the notch edge for
-  the tap port's flops.
-- The tap port pins lie on both inner edges of the notch, 2 to 26 um from its
-  corner.
+  facing west, 8.64 um between the columns and 10.8 um to the core's edge
+  at the notch (11.93 um to the notch edge) for the tap port's flops.
+- The tap port pins lie on both inner edges of the notch, 2.0 to 26.9 um from
+  its corner and 0.10 um inside the edge (``troute-35``).
 - The soft-decision pins enter the bottom edge at the mouth of the channel
   between ``u_slice1`` and ``u_slice2``. Under the east strip, the port flops
   were placed about 400 um from the pins and the top missed by 110 ps (run
@@ -931,6 +1019,12 @@ port.
    * - Trunk wire on trunk layers
      - 90%
      - every trunk net bound to its layers
+
+In the release layouts (clean build of commit 20c1c4b) the project's clock
+tree check reads at SS an insertion of 485.9 to 547.4 ps from the pin, of
+which 228.7 to 254.2 ps lies inside a slice, with 25.5 ps of skew in a slice
+and 61.5 ps across the hierarchy. The clock transition check reads 33.5 ps in
+the slice and 34.8 ps in the top.
 
 Power
 =====

@@ -275,3 +275,13 @@ views-test:
 	  elif grep -q "$$message" $$log; then echo "ok    $(case) refused: $$(grep -m1 "$$message" $$log)"; \
 	  else echo "FAIL  $(case): stopped without '$$message', see $$log"; status=1; fi;) \
 	exit $$status
+
+# SRAM PATH MARGINS
+# The setup margins of the paths into and out of the SRAM macros at SS, which
+# the integration notes give for a production memory to meet.
+.PHONY: sram-paths
+sram-paths:
+	$(SLICE_CHECK) RUN_SCRIPT=$(abspath scripts/sram_paths.tcl) RUN_LOG_NAME_STEM=sram_paths \
+	  CHECK_LEVEL=slice CHECK_CORNER=slow CHECK_DB=$(SLICE_RESULTS)/$(STAGE).odb CHECK_SDC=$(abspath constraints/npa_slice_func.sdc)
+	$(TOP_CHECK) RUN_SCRIPT=$(abspath scripts/sram_paths.tcl) RUN_LOG_NAME_STEM=sram_paths \
+	  CHECK_LEVEL=top CHECK_CORNER=slow CHECK_DB=$(TOP_RESULTS)/$(STAGE).odb CHECK_SDC=$(abspath constraints/npa_top_func.sdc)
