@@ -74,6 +74,32 @@ M9 strap, as sign-off feeds the top, it reads 0.865% and 0.877%. Its bad inputs 
 the slice power, the V6 cuts kept only by the centre column, a truncated power file, a
 100 um bump grid) all fail it.
 
+Retry in signoff 1.6d
+---------------------
+
+The tool notes of signoff 1.6d asked for every ``tool:`` row to be tried again. We ran
+``signoff run signoff/npa_top.toml --only ir`` and then ``--only power,ir`` in the working
+build, each with an ``--out`` folder of its own. Both passed, at 0.876% on VDD and 0.891% on
+VSS, worst at ``sram_clkbuf_1``::
+
+    PASS  power        4 of 4 items passed, 169 s
+            note: the power of npa_slice, fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    figures: power_mw=45.974
+
+That pass is not a fix. The slice run kept in that build was older than the slice's layout
+of record, so the IR step took none of the slices' power: ``u_slice0 npa_slice 0.0 0.0 0.0
+0.0`` in power/instances.tsv and ``"u_slice0" "0.0"`` in the IR script's power list, against
+476.5 mW for the four slices. The release run of the top on the clean build, after a
+passing slice run on the same GDS, read the old figures again::
+
+    FAIL  ir           0 of 2 items passed, 1174 s
+            fail drop/VDD: 2.9676 % (at most 1.5), 20.8 mV at u_slice1 (286.917, 93.404)
+            fail drop/VSS: 2.9749 % (at most 1.5), 20.8 mV at u_slice1 (286.917, 93.02)
+
+So 1.6d still draws each slice's current at one node, and the two rows stay in
+signoff/pending with their reason updated. A top whose slice run is missing or stale also
+passes IR with no slice current at all, and only a note says so.
+
 Earlier runs
 ------------
 
