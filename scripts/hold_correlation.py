@@ -4,7 +4,7 @@ import csv
 import os
 import sys
 
-CORNERS = {"SS": "slow", "FF": "fast"}
+CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 
 
 # Hold, output hold and removal ends of one mode and corner, in ps.

@@ -181,7 +181,7 @@ check-layout-tests:
 	exit $$status
 
 # HOLD CORRELATION
-# The ten worst hold ends of each mode at SS and FF, from the ECO's reading of
+# The ten worst hold ends of each mode at SS, TT and FF, from the ECO's reading of
 # the routed level and from the level's last sign-off run, must agree to
 # within HOLD_CORRELATION_TOLERANCE (ps). The two tools' extraction and delay
 # calculation still differ by up to 4.7 ps at the top (run troute-34), under
@@ -192,10 +192,13 @@ TOP_SIGNOFF_TIMING ?= build/signoff/npa_top/timing
 HOLD_CORRELATION_WORK = $(LAYOUT_CHECK_WORK)/hold_correlation
 hold_ends = $(HOLD_CORRELATION_WORK)/$(1)_$(2).tsv
 
-# Level, level's check command, SDC stem, sign-off timing folder, results folder.
+# Level, level's check command, SDC stem, sign-off timing folder, results folder,
+# the level's own typical views. The ECO repairs at SS and FF only, and TT is
+# read beside them so that all three of sign-off's corners are compared.
 define hold_correlation
 	for mode in func shift; do \
 	  $(2) RUN_SCRIPT=$(abspath scripts/hold_correlation.tcl) RUN_LOG_NAME_STEM=hold_correlation_$$mode \
+	    CORNERS="slow fast typical" 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(6)' \
 	    CHECK_DB=$(5)/$(STAGE).odb CHECK_SDC=$(abspath constraints/$(3))_$$mode.sdc CHECK_MODE=$$mode \
 	    CHECK_WORK=$(HOLD_CORRELATION_WORK)/$(1) CHECK_OUT=$(call hold_ends,$(1),$$mode) > /dev/null || \
 	    { echo "FAIL  hold-correlation $(1): the ECO's reading of $$mode did not run"; status=1; }; \
@@ -207,8 +210,8 @@ endef
 .PHONY: check-hold-correlation check-hold-correlation-test
 check-hold-correlation:
 	@mkdir -p $(HOLD_CORRELATION_WORK); status=0; \
-	$(call hold_correlation,npa_slice,$(SLICE_CHECK),npa_slice,$(SLICE_SIGNOFF_TIMING),$(SLICE_RESULTS)) \
-	$(call hold_correlation,npa_top,$(TOP_CHECK),npa_top,$(TOP_SIGNOFF_TIMING),$(TOP_RESULTS)) \
+	$(call hold_correlation,npa_slice,$(SLICE_CHECK),npa_slice,$(SLICE_SIGNOFF_TIMING),$(SLICE_RESULTS),) \
+	$(call hold_correlation,npa_top,$(TOP_CHECK),npa_top,$(TOP_SIGNOFF_TIMING),$(TOP_RESULTS),$(SLICE_VIEWS)/npa_slice_typical.lib) \
 	exit $$status
 
 # The bad input is the slice's sign-off reading spoiled by the case's script,
@@ -217,7 +220,7 @@ check-hold-correlation-test:
 	@status=0; \
 	for case in tests/cases/hold_correlation/*.awk; do \
 	  spoiled=$(CASE_LOGS)/hold_correlation/$$(basename $$case .awk); \
-	  for mode in func shift; do for corner in SS FF; do \
+	  for mode in func shift; do for corner in SS TT FF; do \
 	    mkdir -p $$spoiled/$$mode/$$corner; \
 	    awk -f $$case $(SLICE_SIGNOFF_TIMING)/$$mode/$$corner/sta.tsv > $$spoiled/$$mode/$$corner/sta.tsv || status=1; \
 	  done; done; \
