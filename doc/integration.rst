@@ -416,13 +416,14 @@ setup.
 What is not signed off
 ======================
 
-The slice gives SIGNOFF PASS. The top gives SIGNOFF OPEN, and so the block is not
-signed off:
+The slice gives SIGNOFF PASS in its release run. The top passes every check of
+its release run but one, so the block is not signed off:
 
 - Static IR drop of the top. Sign-off reads 2.97% on both rails against 1.5%,
   because its IR step draws each slice's current at one node at the slice's
-  centre. Both rows stand in the pending list with that reason, and the project's
-  check above stands in for them.
+  centre. Version 1.6d of the sign-off command reads the same. Both rows stand in
+  the pending list with that reason, and the project's check above stands in for
+  them.
 - Timing through the SRAMs rests on their typical-only model.
 - Scan capture and test patterns are outside the constraints and were not checked.
 - Sign-off's DRC deck runs on a sample of windows (65 of 324 in the slice, 464 of
