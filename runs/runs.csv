@@ -88,3 +88,5 @@ troute-34,2026-12-24,npa_top,final,cf3a90a,3.6,0.0,8.7,,0,,,ECO again on route-2
 troute-35,2026-12-24,npa_top,final,20c1c4b,5.5,0.0,11.2,,0,,,whole top on route-25's views; sign-off timing; route figures now read the functional SDC (flow SDC -21.5 ps on scan outputs)
 clean-1,2026-12-24,npa_slice,final,20c1c4b,5.3,0.0,2.7,,0,107932,12553.8,make signoff from an empty build/ in 7945 s; same DEF as route-25; SIGNOFF PASS
 clean-1,2026-12-24,npa_top,final,20c1c4b,5.5,0.0,11.2,,0,48089,6084.8,same make signoff run; same DEF as troute-35; SIGNOFF OPEN on the two tool: IR rows only
+release-1,2026-12-24,npa_slice,final,07dc437,5.3,0.0,2.7,,0,107932,12553.8,signoff 1.6d --release on the clean build of 20c1c4b (route-25) in 42 min; SIGNOFF PASS
+release-1,2026-12-24,npa_top,final,07dc437,5.5,0.0,11.2,,0,48089,6084.8,signoff 1.6d --release on the clean build of 20c1c4b (troute-35) in 99 min; SIGNOFF FAIL on the two tool: IR rows only (2.97%)
