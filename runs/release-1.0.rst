@@ -121,3 +121,11 @@ What was not run
   through their corridors is checked only as free metal in the layout.
 - The hand-off SDCs were compared with the source constraints at the slow corner only.
 - CI had not run on the release commits when this record was written.
+
+After the tag
+-------------
+
+``.ci/run`` ran once from a fresh clone of commit d8c293c (the tag plus a table fix in
+tools/README.rst), with an empty build/ and an empty HOME. It passed in 49 min, hand-off
+views, their read-back and every bad input included. Its routed DEFs of both levels equal
+the clean build's byte for byte.
