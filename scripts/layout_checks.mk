@@ -288,3 +288,16 @@ sram-paths:
 	  CHECK_LEVEL=slice CHECK_CORNER=slow CHECK_DB=$(SLICE_RESULTS)/$(STAGE).odb CHECK_SDC=$(abspath constraints/npa_slice_func.sdc)
 	$(TOP_CHECK) RUN_SCRIPT=$(abspath scripts/sram_paths.tcl) RUN_LOG_NAME_STEM=sram_paths \
 	  CHECK_LEVEL=top CHECK_CORNER=slow CHECK_DB=$(TOP_RESULTS)/$(STAGE).odb CHECK_SDC=$(abspath constraints/npa_top_func.sdc)
+
+# PIN ACCESS
+# The router wires the top's hand-off abstract into a test chip, from chip pins
+# on the chip's top edge to the tap port on the notch's edges and to two west
+# edge pins. Every pin must be reached with no violation left.
+.PHONY: check-pin-access
+PIN_ACCESS_WORK = $(LAYOUT_CHECK_WORK)/pin_access
+check-pin-access:
+	@$(TOP_CHECK) RUN_SCRIPT=$(abspath scripts/check_pin_access.tcl) RUN_LOG_NAME_STEM=pin_access \
+	  CHECK_WORK=$(PIN_ACCESS_WORK) CHECK_LEF=$(abspath $(HANDOFF))/npa_top/npa_top.lef \
+	  CHECK_LIB=$(abspath $(HANDOFF))/npa_top/npa_top_slow.lib > $(PIN_ACCESS_WORK).log 2>&1; \
+	status=$$?; grep -E '^(ok|FAIL) |^  [a-z_]+(\[[0-9]+\])?: [0-9]+ violations$$' $(PIN_ACCESS_WORK).log || { echo "FAIL  pin access: no result, see $(PIN_ACCESS_WORK).log"; exit 1; }; \
+	exit $$status
