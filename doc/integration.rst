@@ -103,7 +103,12 @@ edge), and the others on M5 and M7.
   stand 0.10 um inside the notch edges, not on them. The abstract opens a
   corridor of each pin's width from the pin out to the edge (75 on M4, 18 on
   M5), and writing it fails if any other net's metal lies within spacing of a
-  corridor, so the detector's wires reach the pins through that gap.
+  corridor. That is not enough for a router. ``make check-pin-access`` wires
+  the abstract into a test chip with the layout's router: the two west-edge
+  control pins route clean, but all 85 tap port pins are left with 470
+  violations (320 shorts and 150 end-of-line keep-outs against the
+  obstruction). The tap port can't be wired from this abstract until its pins
+  stand on the notch edges in the top's layout.
 - Every functional input goes into a flop and every functional output comes from
   one, as the interface notes state. The timing assumes a ``BUFx4_ASAP7_75t_R``
   driving each input and 5 fF on each output.
@@ -424,6 +429,10 @@ its release run but one, so the block is not signed off:
   centre. Version 1.6d of the sign-off command reads the same. Both rows stand in
   the pending list with that reason, and the project's check above stands in for
   them.
+- The tap port's pins can't be reached by a router from the top's abstract
+  (``make check-pin-access``: 470 violations at the 85 tap pins). They stand
+  0.1 um inside the notch edges, and moving them onto the edges needs a new
+  top layout.
 - Timing through the SRAMs rests on their typical-only model.
 - Scan capture and test patterns are outside the constraints and were not checked.
 - Sign-off's DRC deck runs on a sample of windows (65 of 324 in the slice, 464 of

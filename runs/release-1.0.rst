@@ -117,8 +117,8 @@ What was not run
   changed. The reset, scan shift, SLVT, floorplan, layout and equivalence checks were
   therefore not repeated, and their results are those of the clean build.
 - The top's IR rows are open, so the top is not signed off and its release run fails.
-- No chip-level router was run against the top's abstract, so access to the notch pins
-  through their corridors is checked only as free metal in the layout.
+- No chip-level router was run against the top's abstract before the tag. The check
+  made afterwards fails (below).
 - The hand-off SDCs were compared with the source constraints at the slow corner only.
 - CI had not run on the release commits when this record was written.
 
@@ -129,3 +129,19 @@ After the tag
 tools/README.rst), with an empty build/ and an empty HOME. It passed in 49 min, hand-off
 views, their read-back and every bad input included. Its routed DEFs of both levels equal
 the clean build's byte for byte.
+
+``make check-pin-access`` was written after the tag and run on the hand-off of the working
+build, whose abstract equals the release's. It wires the top's abstract into a test chip
+with the layout's router, from pins on the chip's top edge. The two west-edge control pins
+(``reg_req``, ``smp_valid``) route clean. Every one of the 85 tap port pins, which stand
+0.1 um inside the notch edges, is left with violations::
+
+    FAIL  pin access: 85 of 87 pins reached with 470 violations left
+
+The 470 are 320 shorts and 150 end-of-line keep-outs against the abstract's obstruction at
+the pins. Trial abstracts, not committed, fared no better: corridors widened by the
+layer's spacing on each side and taken over the pin left 304 violations, and windows a
+track pitch wider meet the wires of the neighbouring tap pins, which the abstract's own
+check refuses. The release's tap port therefore
+can't be wired from its abstract. The pins must move onto the notch edges, which needs a
+new top layout. This is a listed miss of release 1.0.
