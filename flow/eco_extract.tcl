@@ -1,31 +1,40 @@
 # EXTRACTION AS SIGN-OFF READS IT
-# Sign-off's extraction takes the wires of a non-default rule at their layer's
-# own width: it gave clknet_0_core_clk of route-23 8.25 fF, where the flow's
-# extraction at the rule's 0.12 and 0.16 um gave 14.1 fF and a fifth of the
-# resistance, so the ECO read the slice's trunk 6 ps faster and its hold at
-# the ports 5 ps better. The rules' widths are therefore set to the layers' own
-# for the extraction alone, and put back before any wire is drawn again.
+# Sign-off extracts the routed DEF with the open OpenROAD, which gives each
+# cut the kit's via resistance and takes a non-default rule's wire at its
+# layer's own width. The router's own extraction, with the rules' widths set
+# to the layers' own, still read 3 to 4% more capacitance on plain nets
+# (bsd_data[14] of route-25: 2.401 fF against sign-off's 2.317 fF, and
+# core_clk 2.738 fF against 2.939 fF), and the ECO read the ten worst hold
+# ends at FF 0.4 to 1.6 ps off sign-off. The router's extraction fails that
+# step, so the open OpenROAD stands in for it: the layout goes over as DEF,
+# flow/extract_open.tcl extracts it there, and the SPEF comes back.
 proc extract_as_signoff {spef} {
-  set saved {}
-  foreach rule [[ord::get_db_block] getNonDefaultRules] {
-    foreach layer_rule [$rule getLayerRules] {
-      lappend saved $layer_rule [$layer_rule getWidth]
-      $layer_rule setWidth [[$layer_rule getLayer] getWidth]
-    }
+  set def [file rootname $spef]_extract.def
+  write_def $def
+  set log [file rootname $spef]_extract.log
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef.new
+  if {[catch {exec $::env(EXTRACTOR) -no_splash -no_init -threads 4 -exit \
+                $::env(FLOW_SCRIPTS)/extract_open.tcl > $log 2>@1} message]} {
+    error "extraction failed, see $log: $message"
   }
-  set failed [catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]
-  foreach {layer_rule width} $saved {
-    $layer_rule setWidth $width
+  if {![file exists $spef.new] || ![string match "*EXTRACTED*" [exec tail -n 1 $log]]} {
+    error "extraction wrote no SPEF, see $log"
   }
-  if {$failed} {
-    error $message
-  }
-  write_spef $spef
+  file rename -force $spef.new $spef
+  file delete $def
 }
 
-# Parasitics reach timing through a SPEF, one reading for each corner.
+# Parasitics reach timing through a SPEF, one reading for each corner. An
+# SDC read after the wires may set loads and port budgets that the timer's
+# reduced wire models don't take up, so sign-off reads the SPEF again after
+# the SDC, and so does eco_read_spef.
 proc eco_extract {name} {
   extract_as_signoff $::env(RESULTS_DIR)/$name.spef
+  eco_read_spef $name
+}
+
+proc eco_read_spef {name} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }

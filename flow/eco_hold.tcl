@@ -54,6 +54,7 @@ foreach sdc $::env(FLOW_SDC_FILES) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+eco_read_spef 5_2_route_eco${round}_before
 eco_slacks "[expr {$round eq "" ? "" : "round $round, "}]routed"
 
 # ENDS TO MEND
@@ -75,6 +76,53 @@ foreach corner $::env(CORNERS) {
   }
 }
 eco_say "[dict size $ends] ends below $margin ps of hold slack"
+
+# FAST CAPTURE FLOP
+# A port input's window between setup at SS and hold at FF is what the
+# slice boundary's budget leaves, and at some ends it is too narrow for a
+# buffer. The capture flop's SLVT twin has the same layout and shorter setup
+# and hold times: on route-25 it gave tap_data[52] 8 ps more setup slack and
+# 1.6 ps more hold slack. The twin is kept only where both rise and the paths
+# that it launches keep the hold margin, or the hold slack they had. It is then
+# left alone by the Vt recovery.
+proc launched_hold {cell} {
+  set paths [find_timing_paths -from $cell -path_delay min -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set ::eco_fast_captures [expr {[info exists ::eco_fast_captures] ? $::eco_fast_captures : [dict create]}]
+proc fast_capture {pin margin} {
+  upvar eco_report eco_report
+  set block [ord::get_db_block]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [$inst getMaster]
+  if {![regexp {^(DFF|SDF)\w*_ASAP7_75t_(L|R)$} [$master getName]]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster [regsub {_(L|R)$} [$master getName] _SL]]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  set cell [get_cells -of_objects $pin]
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  set launched [launched_hold $cell]
+  $inst swapMaster $twin
+  set new_setup [get_property $pin slack_max]
+  set new_hold [get_property $pin slack_min]
+  set new_launched [launched_hold $cell]
+  if {$new_setup > $setup && $new_hold > $hold && $new_launched >= min($margin, $launched)} {
+    dict set ::eco_fast_captures [$inst getName] 1
+    eco_say "capture flop [$inst getName] to [$twin getName]: setup [format %.1f $setup] to [format %.1f $new_setup] ps,\
+      hold [format %.1f $hold] to [format %.1f $new_hold] ps, launched hold [format %.1f $launched] to [format %.1f $new_launched] ps"
+    return 1
+  }
+  $inst swapMaster $master
+  return 0
+}
 
 # The cells in place stay where they are while the new ones are legalized.
 set locked {}
@@ -98,6 +146,13 @@ dict for {name entry} $ends {
     continue
   }
   set setup [get_property $pin slack_max]
+  if {$setup ne "" && $setup < $reserve && [fast_capture $pin $margin]} {
+    set setup [get_property $pin slack_max]
+    set slack [get_property $pin slack_min]
+    if {$slack >= $margin} {
+      continue
+    }
+  }
   if {$setup eq "" || $setup < $reserve} {
     eco_say "skipped $name: hold [format %.1f $slack] ps, setup $setup ps leaves no room"
     continue

@@ -5,8 +5,8 @@
 # implant, so no wire moves. At the slice's ports the setup and hold windows
 # are narrow and the hold path often runs through the same cells, so a swap
 # stays only if it raises the lesser of the end's setup slack and its hold
-# slack (counted up to ECO_HOLD_MARGIN), and leaves hold slack that was
-# positive positive.
+# slack (counted up to ECO_HOLD_MARGIN), and leaves positive hold slack
+# positive. The capture flop is offered its SLVT twin first.
 set eco_report [open $::env(REPORTS_DIR)/5_2_route_eco.rpt a]
 set db [ord::get_db]
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -57,6 +57,12 @@ dict for {name pin} $ends {
   }
   set current $before
   set count 0
+  # The capture flop's SLVT twin raises both setup and hold slack, where the
+  # hold ECO's test on it holds (fast_capture in flow/eco_hold.tcl).
+  if {[fast_capture $pin $hold_margin]} {
+    set current [end_slacks $pin]
+    incr count
+  }
   foreach point [get_property $path points] {
     if {[worst_of $current 0] >= $setup_margin} {
       break

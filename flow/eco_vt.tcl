@@ -4,7 +4,8 @@
 # cells off the clock tree whose worst path has more than ECO_VT_SLACK (ps) of
 # setup slack at every corner take their LVT twin, which has the same layout
 # but for the implant, so no wire moves. The cells with the most slack go first,
-# until the share is ECO_SLVT_SHARE (percent).
+# until the share is ECO_SLVT_SHARE (percent). The capture flops that the hold
+# ECO took to SLVT keep it.
 set eco_report [open $::env(REPORTS_DIR)/5_2_route_eco.rpt a]
 set db [ord::get_db]
 set total 0
@@ -21,7 +22,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr slvt_count
-  if {[$inst isDoNotTouch]} {
+  if {[$inst isDoNotTouch] || ([info exists ::eco_fast_captures] && [dict exists $::eco_fast_captures [$inst getName]])} {
     continue
   }
   set on_clock 0

@@ -20,7 +20,7 @@ TOP_VIEWS       = $(FLOW_WORK)/views/npa_top
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(PNR) NUM_CORES=$(FLOW_CORES) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_VARS)
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" EXTRACTOR=$(OPENROAD) $(PNR_FLOW_VARS)
 
 SLICE_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/slice/config.mk) \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
@@ -92,8 +92,8 @@ TOP_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorpla
   flow/tapcell.tcl:2_3_floorplan_tapcell.odb flow/scan_stitch.tcl:3_1_place_gp_skip_io.odb \
   flow/top_scan_stitch.tcl:3_1_place_gp_skip_io.odb flow/top/pins.tcl:3_2_place_iop.odb flow/top_place_post.tcl:3_3_place_gp.odb \
   flow/place_repair.tcl:3_5_place_dp.odb flow/top_cts_pre.tcl:4_1_cts.odb flow/top_cts_post.tcl:4_1_cts.odb \
-  flow/top/route_setup.tcl:5_1_grt.odb $(PNR_ROUTE_HOOK):5_1_grt.odb flow/eco_extract.tcl:5_2_route.odb \
-  flow/top_final_pre.tcl:6_final.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_setup.tcl:5_2_route.odb flow/top/eco.tcl:5_2_route.odb flow/top/eco.mk:5_2_route.odb
+  flow/top/route_setup.tcl:5_1_grt.odb $(PNR_ROUTE_HOOK):5_1_grt.odb flow/eco_extract.tcl:5_2_route.odb flow/extract_open.tcl:5_2_route.odb \
+  flow/top_final_pre.tcl:6_final.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_setup.tcl:5_2_route.odb flow/eco_size.tcl:5_2_route.odb flow/top/eco.tcl:5_2_route.odb flow/top/eco.mk:5_2_route.odb
 
 define redo_after_hooks
 	@mkdir -p $(1)/.hooks
@@ -124,7 +124,7 @@ place-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 # file of these stages restarts the slice from its clock tree.
 SLICE_ROUTE_HOOKS = flow/slice/route.mk:4_1_cts.odb flow/slice/cts_setup.tcl:4_1_cts.odb $(PNR_CTS_HOOK):4_1_cts.odb \
   flow/slice/cts_finish.tcl:4_1_cts.odb flow/slice/route_layers.tcl:5_1_grt.odb $(PNR_ROUTE_HOOK):5_1_grt.odb \
-  flow/eco_extract.tcl:5_2_route.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_setup.tcl:5_2_route.odb flow/eco_vt.tcl:5_2_route.odb flow/slice/eco.tcl:5_2_route.odb flow/slice/eco.mk:5_2_route.odb
+  flow/eco_extract.tcl:5_2_route.odb flow/extract_open.tcl:5_2_route.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_setup.tcl:5_2_route.odb flow/eco_size.tcl:5_2_route.odb flow/eco_vt.tcl:5_2_route.odb flow/slice/eco.tcl:5_2_route.odb flow/slice/eco.mk:5_2_route.odb
 
 .PHONY: cts-slice grt-slice route-slice picture-slice-routed
 

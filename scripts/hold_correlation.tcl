@@ -20,6 +20,7 @@ eco_extract hold_correlation_$mode
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+eco_read_spef hold_correlation_$mode
 
 # HOLD ENDS
 # Every end under 30 ps of hold slack at each corner, in ps.

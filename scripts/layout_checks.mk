@@ -183,10 +183,11 @@ check-layout-tests:
 # HOLD CORRELATION
 # The ten worst hold ends of each mode at SS, TT and FF, from the ECO's reading of
 # the routed level and from the level's last sign-off run, must agree to
-# within HOLD_CORRELATION_TOLERANCE (ps). The two tools' extraction and delay
-# calculation still differ by up to 4.7 ps at the top (run troute-34), under
-# the ECO's hold margins of 7 ps in the slice and 12 ps at the top.
-HOLD_CORRELATION_TOLERANCE ?= 5.0
+# within HOLD_CORRELATION_TOLERANCE (ps). Since the ECO extracts with sign-off's
+# own extractor and reads the SPEF before and after the SDC as sign-off does,
+# only the two timers differ: 0.16 ps at most on route-26. The tolerance
+# leaves room for that and nothing more.
+HOLD_CORRELATION_TOLERANCE ?= 0.5
 SLICE_SIGNOFF_TIMING ?= build/signoff/npa_slice/timing
 TOP_SIGNOFF_TIMING ?= build/signoff/npa_top/timing
 HOLD_CORRELATION_WORK = $(LAYOUT_CHECK_WORK)/hold_correlation

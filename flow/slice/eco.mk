@@ -5,13 +5,19 @@
 # in the flow, missed in sign-off by up to 2.0 ps. The ECO reads the SDC again
 # on the extracted wires and puts a buffer ahead of every end with less than
 # 7 ps of hold slack, if its setup slack exceeds 15 ps. The SLVT BUFx2 added
-# 9 ps at FF and 17 to 19 ps at SS there.
-# Then each end with under 5 ps of setup slack has cells of its worst path
-# taken to SLVT, one at a time, while the lesser of its setup and hold slack
-# rises. On route-23, 68 SLVT cells took 67 such ends, most of them at the
-# ports and behind hold buffers, to 5 ps or more.
+# 9 ps at FF and 17 to 19 ps at SS there. An end whose setup slack can't pay
+# for a buffer first tries its capture flop's SLVT twin, which raises both.
+# Then each end with under 5 ps of setup slack has its capture flop and then
+# the cells of its worst path taken to SLVT, one at a time, while the lesser
+# of its setup and hold slack rises. On route-23, 68 SLVT cells took 67 such
+# ends, most of them at the ports and behind hold buffers, to 5 ps or more.
+# The ends still under 7 ps of hold slack then have the cells of their hold
+# path sized (flow/eco_size.tcl): on route-26, 11 buffers took the last 11
+# such ends from 5.3 ps to 7.1 ps or more.
 # The Vt recovery then takes SLVT cells with over 60 ps of setup slack to LVT
 # until 34% of the cells are SLVT, 1 point under the grade's 35%.
+# Since route-26 the ECO extracts with sign-off's extractor, and its hold
+# slack matches sign-off's to 0.16 ps on the worst ends.
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/eco.tcl
 export ECO_SIGNOFF_SDC       = $(abspath $(FLOW_SCRIPTS)/../constraints/npa_slice_func.sdc)
 export ECO_HOLD_MARGIN       = 7

@@ -9,4 +9,5 @@ set ::env(ECO_ROUND) 2
 set ::env(FLOW_SDC_FILES) $::env(ECO_SIGNOFF_SDC)
 source $::env(FLOW_SCRIPTS)/eco_hold.tcl
 source $::env(FLOW_SCRIPTS)/eco_setup.tcl
+source $::env(FLOW_SCRIPTS)/eco_size.tcl
 source $::env(FLOW_SCRIPTS)/eco_vt.tcl

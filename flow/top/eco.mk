@@ -3,7 +3,8 @@
 # wires gets a buffer ahead of its pin, if its setup slack exceeds 24 ps. The
 # first round reads the SDCs that the repair after the tree reads, the second
 # the functional constraints that sign-off reads, with a margin of 12 ps. Ends
-# under 5 ps of setup slack then take SLVT cells on their worst path.
+# under 5 ps of setup slack then take SLVT cells on their worst path, and ends
+# still under the margin have their hold path sized, as in the slice.
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/eco.tcl
 export FLOW_SDC_FILES        = $(CTS_SDC_FILES)
 export ECO_SIGNOFF_SDC       = $(abspath $(FLOW_SCRIPTS)/../constraints/npa_top_func.sdc)
