@@ -99,7 +99,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) route
-	$(MAKE) handoff-views check-handoff check-handoff-test views-test size-report size-report-test
+	$(MAKE) handoff-views check-handoff check-handoff-test views-test check-pin-access size-report size-report-test
 	$(MAKE) flow-gate
 	$(MAKE) check-floorplan check-floorplan-test
 	$(MAKE) check-scan-shift check-vt-mix check-own-tests

@@ -73,128 +73,51 @@ if {[llength $notch] > 0} {
 }
 
 
-# PIN CORRIDORS
-# Pins on the notch's edges stand 0.1 um inside the outline, where the router
-# kept them clear of the notch. The obstruction would cover that gap, so the
-# chip could not reach them: each such pin gets a corridor of its own width
-# out to the edge, checked free of other nets' metal.
-proc subtract_box {boxes cut} {
-  lassign $cut cx0 cy0 cx1 cy1
-  set result {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
-      lappend result $box
-      continue
-    }
-    if {$cx0 > $x0} { lappend result [list $x0 $y0 $cx0 $y1] }
-    if {$cx1 < $x1} { lappend result [list $cx1 $y0 $x1 $y1] }
-    set mx0 [expr {max($x0, $cx0)}]
-    set mx1 [expr {min($x1, $cx1)}]
-    if {$cy0 > $y0} { lappend result [list $mx0 $y0 $mx1 $cy0] }
-    if {$cy1 < $y1} { lappend result [list $mx0 $cy1 $mx1 $y1] }
-  }
-  return $result
-}
-
+# PINS AT THE OUTLINE
+# The abstract obstructs each layer over the whole L, the pins included, and
+# the chip reaches a pin from beyond the outline. A signal pin that stands
+# inside the outline, up to 1 um from an edge, without touching it could not
+# be reached: release 1.0's tap pins stood 0.1 um inside the notch's edges,
+# and the pin access check left 470 violations at them. Since then
+# flow/top/pin_stubs.tcl draws such pins out to the edge, and the view is not
+# written if one is left.
 set edges {}
 set points [[$block getDieAreaPolygon] getPoints]
 foreach point $points next [concat [lrange $points 1 end] [lrange $points 0 0]] {
   lappend edges [list {*}$point {*}$next]
 }
-set corridors {}
+set inside {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  set touches 0
+  set nearest {}
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      set layer [[$box getTechLayer] getName]
       set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-      set touches 0
-      set nearest {}
       foreach edge $edges {
         lassign $edge ex0 ey0 ex1 ey1
         if {$ey0 == $ey1 && $x0 >= min($ex0, $ex1) && $x1 <= max($ex0, $ex1)} {
           set gap [expr {min(abs($y0 - $ey0), abs($y1 - $ey0))}]
-          set cut [expr {$y1 <= $ey0 ? [list $x0 $y1 $x1 $ey0] : [list $x0 $ey0 $x1 $y0]}]
         } elseif {$ex0 == $ex1 && $y0 >= min($ey0, $ey1) && $y1 <= max($ey0, $ey1)} {
           set gap [expr {min(abs($x0 - $ex0), abs($x1 - $ex0))}]
-          set cut [expr {$x1 <= $ex0 ? [list $x1 $y0 $ex0 $y1] : [list $ex0 $y0 $x0 $y1]}]
         } else {
           continue
         }
         if {$gap == 0} { set touches 1 }
-        if {$gap > 0 && $gap <= $dbu && ($nearest eq "" || $gap < [lindex $nearest 0])} {
-          set nearest [list $gap $cut]
-        }
-      }
-      if {!$touches && $nearest ne ""} {
-        dict lappend corridors $layer [list [[$bterm getNet] getName] {*}[lindex $nearest 1]]
-      }
-    }
-  }
-}
-
-# Other nets' metal within spacing of a corridor would meet the chip's wire.
-set shape [odb::dbShape]
-dict for {layer items} $corridors {
-  set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { continue }
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} { continue }
-      foreach item $items {
-        lassign $item owner cx0 cy0 cx1 cy1
-        if {$owner eq [$net getName]} { continue }
-        if {[$shape xMin] < $cx1 + $spacing && [$shape xMax] > $cx0 - $spacing &&
-            [$shape yMin] < $cy1 + $spacing && [$shape yMax] > $cy0 - $spacing} {
-          error "[$net getName] has $layer metal in the corridor of the pin of $owner"
+        if {$gap > 0 && $gap <= $dbu && ($nearest eq "" || $gap < $nearest)} {
+          set nearest $gap
         }
       }
     }
   }
-}
-
-if {[dict size $corridors] > 0} {
-  set lef_file $::env(VIEW_DIR)/$design.lef
-  set channel [open $lef_file]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set output {}
-  set in_obstruction 0
-  set layer ""
-  set opened 0
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set in_obstruction 1
-    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
-      set in_obstruction 0
-    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-    } elseif {$in_obstruction && [dict exists $corridors $layer] &&
-              [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent rx0 ry0 rx1 ry1]} {
-      set boxes [list [lmap value [list $rx0 $ry0 $rx1 $ry1] {expr {round($value * $dbu)}}]]
-      foreach item [dict get $corridors $layer] {
-        set boxes [subtract_box $boxes [lrange $item 1 4]]
-      }
-      foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent \
-          [expr {$bx0 / double($dbu)}] [expr {$by0 / double($dbu)}] [expr {$bx1 / double($dbu)}] [expr {$by1 / double($dbu)}]]
-      }
-      incr opened
-      continue
-    }
-    lappend output $line
-  }
-  set channel [open $lef_file w]
-  puts -nonewline $channel [join $output "\n"]
-  close $channel
-  dict for {layer items} $corridors {
-    puts "abstract: [llength $items] pin corridors opened on $layer"
+  if {!$touches && $nearest ne ""} {
+    lappend inside "[$bterm getName] ([format %.3f [expr {$nearest / double($dbu)}]] um)"
   }
 }
+if {[llength $inside] > 0} {
+  error "abstract: [llength $inside] pins stand inside the outline without reaching it: [join [lrange $inside 0 9] {, }]"
+}
+puts "abstract: every signal pin reaches the outline"
 
 # BUMP LAYER
 # The bloated abstract obstructs every layer up to Pad, which this level leaves

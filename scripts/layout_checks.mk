@@ -264,8 +264,8 @@ size-report-test:
 	exit $$status
 
 # TOP ABSTRACT
-# The abstract opens a corridor from each notch pin to the edge only where no
-# other net's metal lies. The case puts a wire there, which must stop the view.
+# The view is not written while a signal pin stands inside the outline without
+# reaching it. The case adds such a pin by the notch, which must stop the view.
 .PHONY: views-test
 VIEWS_TEST_DIR = $(abspath build/views_test)
 views-test:

@@ -12,3 +12,7 @@ set ::env(ECO_HOLD_MARGIN) $::env(ECO_SIGNOFF_HOLD_MARGIN)
 source $::env(FLOW_SCRIPTS)/eco_hold.tcl
 source $::env(FLOW_SCRIPTS)/eco_setup.tcl
 source $::env(FLOW_SCRIPTS)/eco_size.tcl
+
+# The pins on the notch's edges are drawn out to the outline last, once no
+# wire will move.
+source [file join [file dirname [info script]] pin_stubs.tcl]
