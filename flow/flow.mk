@@ -95,6 +95,13 @@ TOP_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorpla
   flow/top/route_setup.tcl:5_1_grt.odb $(PNR_ROUTE_HOOK):5_1_grt.odb flow/eco_extract.tcl:5_2_route.odb flow/extract_open.tcl:5_2_route.odb \
   flow/top_final_pre.tcl:6_final.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_setup.tcl:5_2_route.odb flow/eco_size.tcl:5_2_route.odb flow/top/eco.tcl:5_2_route.odb flow/top/eco.mk:5_2_route.odb flow/top/pin_stubs.tcl:5_2_route.odb
 
+# The slice's abstract and timing views are inputs of the top from its
+# floorplan on. The stock flow sees only their dates, so a new slice layout
+# left the top's placement and tree as they were (troute-36, placed on
+# route-25's views); their content is tracked as the hooks' is.
+TOP_HOOKS += $(SLICE_VIEWS)/npa_slice.lef:2_1_floorplan.odb $(SLICE_VIEWS)/npa_slice_slow.lib:2_1_floorplan.odb \
+  $(SLICE_VIEWS)/npa_slice_fast.lib:2_1_floorplan.odb $(SLICE_VIEWS)/npa_slice_typical.lib:2_1_floorplan.odb
+
 define redo_after_hooks
 	@mkdir -p $(1)/.hooks
 	@for pair in $(2); do \
