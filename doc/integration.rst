@@ -99,16 +99,14 @@ edge), and the others on M5 and M7.
 
 - ``core_clk`` enters at the mouth of the channel between slices 0 and 1, and the
   soft decisions at the mouth of the channel between slices 1 and 2.
-- The tap port lies within 27 um of the notch corner at (362.75, 207.82). Its pins
-  stand 0.10 um inside the notch edges, not on them. The abstract opens a
-  corridor of each pin's width from the pin out to the edge (75 on M4, 18 on
-  M5), and writing it fails if any other net's metal lies within spacing of a
-  corridor. That is not enough for a router. ``make check-pin-access`` wires
-  the abstract into a test chip with the layout's router: the two west-edge
-  control pins route clean, but all 85 tap port pins are left with 470
-  violations (320 shorts and 150 end-of-line keep-outs against the
-  obstruction). The tap port can't be wired from this abstract until its pins
-  stand on the notch edges in the top's layout.
+- The tap port lies within 27 um of the notch corner at (362.75, 207.82). The
+  router kept each pin 0.1 um clear of the notch, so after routing every pin on
+  the notch's edges (85 tap, 8 scan) gets a second shape of its own layer and
+  width from the pin out to the edge, on its own track; the pins reach the
+  outline. ``make check-pin-access`` wires the abstract into a test chip with the
+  layout's router, from chip pins on the chip's top edge to the 85 tap pins and
+  two west-edge control pins, and all 87 route with no violation. Release 1.0's
+  pins stood 0.1 um inside the edges and were left with 470 violations.
 - Every functional input goes into a flop and every functional output comes from
   one, as the interface notes state. The timing assumes a ``BUFx4_ASAP7_75t_R``
   driving each input and 5 fF on each output.
@@ -429,10 +427,6 @@ its release run but one, so the block is not signed off:
   centre. Version 1.6d of the sign-off command reads the same. Both rows stand in
   the pending list with that reason, and the project's check above stands in for
   them.
-- The tap port's pins can't be reached by a router from the top's abstract
-  (``make check-pin-access``: 470 violations at the 85 tap pins). They stand
-  0.1 um inside the notch edges, and moving them onto the edges needs a new
-  top layout.
 - Timing through the SRAMs rests on their typical-only model.
 - Scan capture and test patterns are outside the constraints and were not checked.
 - Sign-off's DRC deck runs on a sample of windows (65 of 324 in the slice, 464 of
@@ -464,8 +458,9 @@ tools.
    * - ``LEVEL.spef``
      - final extraction, valid at every corner
    * - ``LEVEL.lef``
-     - abstract; the top's obstructions follow the L, with the notch pins'
-       corridors open and Pad left free
+     - abstract; the top's obstructions follow the L and leave Pad free, and
+       every signal pin reaches the outline (the view is not written
+       otherwise)
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing views, each written in a session with its corner alone
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``

@@ -23,7 +23,17 @@ troute-33  the rule also below the clock gates and on the nets to    not run    
            the slices' clock pins
 troute-34  ECO again on route-25's views                             +3.57 ps       +8.71 ps
 troute-35  whole top again on route-25's views                       +5.47 ps       +11.25 ps
+route-26   the ECO extracts with sign-off's extractor and reads the     +4.84 ps       +7.03 ps
+           SPEF before and after the SDC; capture flops' SLVT twins
+           and sizing on the hold path
+troute-36  the same ECO again, notch pins drawn out to the outline;    +6.30 ps       +11.84 ps
+           the placement and tree stayed troute-35's (the flow did
+           not see route-26's new views; it does now)
 =========  ========================================================  =============  =============
+
+``route-26`` and ``troute-36`` were judged by ``signoff run ... --only timing`` in the working
+build at commit 380f5d4's scripts (timing runs ``slice_timing_run5`` and ``top_timing_run5``);
+the clean build of the release that follows is recorded in runs/release-1.1.rst.
 
 Top clock trunk rule
 --------------------
@@ -110,6 +120,73 @@ ends stay between 2.68 and 7 ps because their setup slack is below the 15 ps tha
 needs at SS (for example ``tap_data[52]``, hold 3.1 ps and setup 14.1 ps in the ECO). These
 are port inputs, whose window between setup and hold the slice boundary's budget sets.
 
+Hold correlation closed (``route-26``)
+--------------------------------------
+
+The gap that was left came from the extraction itself. With sign-off's own SPEF read
+into the ECO's session, in sign-off's order (SPEF, SDC, SPEF again), the ten worst FF
+hold ends of ``route-25`` read within 0.11 ps of sign-off. With the ECO's own SPEF, they
+read 0.4 to 1.6 ps more. The two SPEFs differ on every net, not only on the trunk. The
+router's extraction, given the kit's via resistances as sign-off gives them, still
+reads 3 to 4% more capacitance on plain nets:
+
+=====================  ==================  ==================
+Net of ``route-25``    router's extraction sign-off's
+=====================  ==================  ==================
+``bsd_data[14]``       2.401 fF, 414.5 ohm 2.317 fF, 418.3 ohm
+``core_clk``           2.738 fF, 604.7 ohm 2.939 fF, 629.7 ohm
+``clknet_0_core_clk``  8.569 fF           8.361 fF
+=====================  ==================  ==================
+
+Read from the DEF, the router's extraction gave ``clknet_0_core_clk`` 15.7 fF, since it
+takes the trunk rule's width, which sign-off's extractor does not. The router's
+extraction therefore fails the step of timing what sign-off times, and the open OpenROAD,
+which sign-off extracts with, stands in for it: ``flow/eco_extract.tcl`` writes the
+routed database as DEF, ``flow/extract_open.tcl`` extracts it there with the kit's via
+resistances from its RC settings and the kit's extraction rules, and the ECO reads the
+SPEF back before and after the SDC. The reading order alone moved the port ends by
+1.6 ps, since the SDC places the port budgets at the mean clock arrival on the wires it
+finds. The final SPEF of both levels is written the same way.
+
+On ``route-26`` against its sign-off timing run, the ten worst hold ends of each side,
+for each mode at SS, TT and FF:
+
+==========  ==========================  ====================================
+Level       largest gap                 where
+==========  ==========================  ====================================
+slice       0.16 ps                     ``g_lane[1].u_lane.cond_l1[0]`` (SI), SS
+top         0.26 ps                     ``u_slice0/scan_in[19]``, FF
+==========  ==========================  ====================================
+
+What remains is the two timers' delay calculation. The hold correlation check now allows
+0.5 ps, and a sign-off reading spoiled by 1 ps is refused
+(``tests/cases/hold_correlation/signoff_hold_1ps_lower.awk``).
+
+With the ECO reading what sign-off reads, hold closes to the ECO's 7 ps margin in two new
+steps, both for ends whose setup slack can't pay for a hold buffer:
+
+- The capture flop takes its SLVT twin, which has the same layout and shorter setup and
+  hold times, where both slacks rise and the paths that it launches keep the margin. On
+  ``route-25``, ``tap_data[52]`` went from setup 14.3 and hold 2.7 ps to 20.7 and 4.3 ps.
+  The setup swaps offer the twin first too. On ``route-26`` the ECO's first round took
+  26 flops so, its second round 2 and the setup swaps 44, and the Vt recovery leaves
+  these flops alone.
+- ``flow/eco_size.tcl`` then tries every other size and Vt of each cell on the hold path of
+  each end still under the margin, and keeps the one that most raises the lesser of
+  setup slack over 5 ps and hold slack over 7 ps, where no other path's worst slack falls
+  below the margins. It took 11 ends from 5.3 to 6.7 ps to 7.4 ps or more, each with one
+  buffer taken to BUFx24 (for example ``tap_data[39]``: setup 13.6 to 9.7 ps, hold 5.3 to
+  7.9 ps). A larger buffer has a longer delay at light load, and its delay grows less
+  from FF to SS than a hold buffer's.
+
+The ECO then read setup +5.0 ps at SS and hold +7.1 ps at FF, and sign-off's timing group
++4.84 ps and +7.03 ps (``sd_data[29]``). The top, with the same steps on ``troute-36`` (still
+placed on ``route-25``'s views), read
++7.1 and +12.0 ps in the ECO and +6.30 and +11.84 ps in sign-off: the top's 12 ps margin is
+missed by 0.16 ps at ``u_slice0/scan_in[19]``, at the 0.26 ps gap above. The 8 ps by which
+sign-off read the top's tree later at SS is gone with the extraction: sign-off's setup at
+the top is now 0.8 ps under the ECO's.
+
 Slice clock trunk wire
 ----------------------
 
@@ -162,7 +239,7 @@ so the model of the slices accounts for the difference.
 What was not checked
 --------------------
 
-- The TT corner is not in the hold correlation, since the ECO times SS and FF only.
-- The correlation at SS at the top rests on one end under 30 ps.
-- Why sign-off reads the top's tree 8 ps later at SS with near-equal parasitics was not
-  traced further.
+- The correlation at SS at the top rests on the two ends under 30 ps.
+- The 0.1 to 0.26 ps left between the two timers was not traced.
+- Whether the top's ECO margin of 12 ps can come down, now that its reading matches
+  sign-off's, was not tried.
