@@ -138,24 +138,29 @@ HANDOFF_SIGNOFF = build/signoff
 HANDOFF_OPENROAD = timeout 1800 $(FLOW_MAKE) OPENROAD_EXE=$(OPENROAD) SLICE_VIEWS=$(SLICE_VIEWS)
 handoff_config = $(abspath flow/$(patsubst npa_%,%,$(1))/config.mk)
 
-# Each mode's SDC is written from a slow-corner session of the source
-# constraints, then read again in a session of its own, and the worst paths of
-# the two must agree.
+# Each mode's SDC is written from a session of the source constraints at each
+# corner, then read again in a session of its own at that corner, and the worst
+# paths of the two must agree. The port budgets count from the clock's mean
+# arrival, which moves with the corner: at FF the slow corner's file read 0.5 ps
+# off in the slice and 1.1 ps in the top (route-26, troute-36), so each corner
+# has its own file. LEVEL_MODE.sdc is the slow corner's.
+handoff_sdc_name = $(abspath $(HANDOFF))/$(1)/$(1)_$$mode$$(test $$corner = slow || echo _$$corner).sdc
+handoff_typical_libs = 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(if $(filter npa_top,$(1)),$(SLICE_VIEWS)/npa_slice_typical.lib)'
 define handoff_sdc
-	for mode in func shift; do \
-	  $(HANDOFF_OPENROAD) DESIGN_CONFIG=$(call handoff_config,$(1)) run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) \
-	    RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_source HANDOFF_CORNER=slow \
+	for mode in func shift; do for corner in slow typical fast; do \
+	  $(HANDOFF_OPENROAD) DESIGN_CONFIG=$(call handoff_config,$(1)) $(call handoff_typical_libs,$(1)) run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) \
+	    RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$${corner}_source HANDOFF_CORNER=$$corner \
 	    HANDOFF_NETLIST=$(abspath $(HANDOFF))/$(1)/$(1).v HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)/$(1).spef \
-	    HANDOFF_SDC_IN=$(abspath constraints)/$(1)_$$mode.sdc HANDOFF_SDC_OUT=$(abspath $(HANDOFF))/$(1)/$(1)_$$mode.sdc \
-	    HANDOFF_TIMING=$(abspath $(HANDOFF_WORK))/$(1)_$${mode}_source.tsv > /dev/null || exit 1; \
-	  $(HANDOFF_OPENROAD) DESIGN_CONFIG=$(call handoff_config,$(1)) run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) \
-	    RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_handoff HANDOFF_CORNER=slow \
+	    HANDOFF_SDC_IN=$(abspath constraints)/$(1)_$$mode.sdc HANDOFF_SDC_OUT=$(call handoff_sdc_name,$(1)) \
+	    HANDOFF_TIMING=$(abspath $(HANDOFF_WORK))/$(1)_$${mode}_$${corner}_source.tsv > /dev/null || exit 1; \
+	  $(HANDOFF_OPENROAD) DESIGN_CONFIG=$(call handoff_config,$(1)) $(call handoff_typical_libs,$(1)) run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) \
+	    RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$${corner}_handoff HANDOFF_CORNER=$$corner \
 	    HANDOFF_NETLIST=$(abspath $(HANDOFF))/$(1)/$(1).v HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)/$(1).spef \
-	    HANDOFF_SDC_IN=$(abspath $(HANDOFF))/$(1)/$(1)_$$mode.sdc \
-	    HANDOFF_TIMING=$(abspath $(HANDOFF_WORK))/$(1)_$${mode}_handoff.tsv > /dev/null || exit 1; \
-	  python3 scripts/check_handoff.py timing $(HANDOFF_WORK)/$(1)_$${mode}_source.tsv \
-	    $(HANDOFF_WORK)/$(1)_$${mode}_handoff.tsv || exit 1; \
-	done
+	    HANDOFF_SDC_IN=$(call handoff_sdc_name,$(1)) \
+	    HANDOFF_TIMING=$(abspath $(HANDOFF_WORK))/$(1)_$${mode}_$${corner}_handoff.tsv > /dev/null || exit 1; \
+	  python3 scripts/check_handoff.py timing $(HANDOFF_WORK)/$(1)_$${mode}_$${corner}_source.tsv \
+	    $(HANDOFF_WORK)/$(1)_$${mode}_$${corner}_handoff.tsv || exit 1; \
+	done; done
 endef
 
 .PHONY: handoff handoff-views handoff-reports check-handoff check-handoff-test

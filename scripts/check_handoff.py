@@ -30,6 +30,7 @@ def views(level):
     names = [f"{level}.{suffix}" for suffix in ("gds", "v", "odb", "def", "spef", "lef")]
     names += [f"{level}_{corner}.lib" for corner in CORNERS]
     names += [f"{level}_{mode}.sdc" for mode in MODES]
+    names += [f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS[1:]]
     return names
 
 
@@ -120,6 +121,8 @@ def main():
         for mode in MODES:
             judge_log(logs / f"{level}_{mode}.log", SESSION_ITEMS[mode])
             judge_sdc(folder / level / f"{level}_{mode}.sdc")
+            for corner in CORNERS[1:]:
+                judge_sdc(folder / level / f"{level}_{mode}_{corner}.sdc")
         judge_log(logs / f"{level}_def.log", SESSION_ITEMS["def"])
         # The open OpenROAD can't read the layout tool's database schema, so the
         # database is held to the routed one of record instead.
