@@ -82,7 +82,10 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(STAMPS)/flow-top-sdc.sha
 # that follow it. A results folder with no hash yet (a new build) starts the
 # record. The stock flow also compares the dates of some hooks (the power
 # grid and macro scripts) with its databases, so an unchanged hook takes the
-# date of its hash file.
+# date of its hash file. A hash file made for the first time takes the date of
+# its hook, so that a hook newly tracked in a kept build does not look new:
+# when the slice's views were first tracked, their fresh hash files made the
+# flow see them as new and rebuild the top from synthesis.
 SLICE_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorplan.odb flow/tapcell.tcl:2_3_floorplan_tapcell.odb \
   flow/slice/pdn.tcl:2_4_floorplan_pdn.odb flow/slice/macros.tcl:2_2_floorplan_macro.odb \
   flow/scan_stitch.tcl:3_1_place_gp_skip_io.odb flow/slice/pins.tcl:3_2_place_iop.odb \
@@ -111,8 +114,9 @@ define redo_after_hooks
 	  if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
 	    touch -r $$stamp $$hook; \
 	  else \
-	    if [ -f $$stamp ] && [ -f $$stage ]; then echo "$$hook changed, redoing $$stage"; rm -f $$stage; fi; \
+	    if [ -f $$stamp ] && [ -f $$stage ]; then echo "$$hook changed, redoing $$stage"; rm -f $$stage; new=0; else new=1; fi; \
 	    echo "$$sum" > $$stamp; \
+	    if [ $$new = 1 ]; then touch -r $$hook $$stamp; fi; \
 	  fi; \
 	done
 endef
