@@ -34,6 +34,7 @@ set cell_kinds {
   {design "setup repair" "rebuilt logic, placement" 3_5_place_dp CORE {.*} {^remap\d+$}}
   {design "setup repair" "buffers, clock tree" 4_1_cts CORE {^(BUF|HB|INV|CKINV)} {^rebuffer\d+$}}
   {design "setup repair" "rebuilt logic, clock tree" 4_1_cts CORE {.*} {^remap\d+$}}
+  {design "setup repair" "buffers, global routing" 5_1_grt CORE {^(BUF|HB|INV|CKINV)} {^rebuffer\d+$}}
   {design "setup repair" "rebuilt logic, global routing" 5_1_grt CORE {.*} {^remap\d+$}}
   {design "clock tree" "tree builder" 4_1_cts CORE {^BUF} {^clkbuf_}}
   {design "clock tree" "tap-store clock buffers" 4_1_cts CORE {^BUF} {^sram_clkbuf_\d+$}}
