@@ -4,9 +4,13 @@ Gokarna-NPA integration
 
 Gokarna-NPA is delivered as one hard block, ``npa_top``, with its four hardened
 slices inside. The block is an L, and the detector sits in the notch of the L.
-The figures below are those of the release layouts: ``troute-35`` for the top and
-``route-25`` for the slice, rebuilt unchanged by the clean build of commit 20c1c4b
-(run record "Clean build"). Positions are in um from the block's lower-left corner.
+Release 1.1's layouts are ``troute-37`` for the top and ``route-26`` for the slice,
+from the clean build of commit bdbc596 (run record "Release 1.1"). The power, IR,
+pin access, sign-off and hand-off figures below are theirs. Where a section names
+``troute-35`` or ``route-25``, the figures are release 1.0's layouts' and were not
+measured again: the outline, macro placement, pin placement and supply grid are
+the same in both, while the cells, the clock tree's figures and the timing changed
+with the new layouts. Positions are in um from the block's lower-left corner.
 
 Outline
 =======
@@ -322,8 +326,8 @@ Power
 =====
 
 The block's supply pins are its M9 straps, and the chip connects to them from the
-layer above M9 through V9 via arrays. The block draws 522.5 mW at the workload and
-0.7 V (sign-off of the clean build), 2.8 W/mm\ :sup:`2` over the L, so each rail
+layer above M9 through V9 via arrays. The block draws 522.1 mW at the workload and
+0.7 V (sign-off of release 1.1's clean build), 2.8 W/mm\ :sup:`2` over the L, so each rail
 must be fed over the whole block, not from its edges.
 
 .. list-table::
@@ -353,11 +357,11 @@ must be fed over the whole block, not from its edges.
 The static IR limit of 2% per rail is shared between the levels, because their
 drops add, as 0.5% in each slice and 1.5% in the top. Sign-off reads 0.32% in the
 slice. The top's own check (``make check-top-ir``) feeds it from the grid above,
-with each slice's current spread over its supply pins, and reads 1.02% on VDD and
-1.04% on VSS. The chip's bump map must match that grid or be denser. From the
-same check (``make check-top-ir-variants``), a 40 um grid reads 1.30% and 1.65%,
-50 um reads 2.09% and 2.42%, and 100 um reads 12.05% and 17.76%. Fed along the
-whole length of every M9 strap it reads 0.87% and 0.88%.
+with each slice's current spread over its supply pins, and reads 0.900% on VDD and
+0.925% on VSS (release 1.1). The chip's bump map must match that grid or be denser.
+From the same check (``make check-top-ir-variants``), a 40 um grid reads 1.24% and
+1.65%, 50 um reads 2.09% and 2.42%, and 100 um reads 12.04% and 17.76%. Fed along
+the whole length of every M9 strap it reads 0.74% and 0.76%.
 
 SRAM macros
 ===========
@@ -420,9 +424,9 @@ What is not signed off
 ======================
 
 The slice gives SIGNOFF PASS in its release run. The top passes every check of
-its release run but one, so the block is not signed off:
+its run on release 1.1's clean build but one, so the block is not signed off:
 
-- Static IR drop of the top. Sign-off reads 2.97% on both rails against 1.5%,
+- Static IR drop of the top. Sign-off reads 2.97% and 2.98% against 1.5%,
   because its IR step draws each slice's current at one node at the slice's
   centre. Version 1.6d of the sign-off command reads the same. Both rows stand in
   the pending list with that reason, and the project's check above stands in for
@@ -469,10 +473,10 @@ tools.
      - excerpts of the level's sign-off run: slack, power, IR, DRC and LVS
 
 The kit's extraction rules hold a single model, so one SPEF serves all three
-corners. Sign-off also extracts once and uses that file at SS, TT and FF. Its
-extraction differs slightly from the flow's (``clknet_0_core_clk`` is 8.25 fF
-against 8.57 fF), and the top's worst setup at SS reads 5.52 ps with the hand-off
-files against 5.47 ps in sign-off. The open OpenROAD can't read the database's
+corners. Sign-off also extracts once and uses that file at SS, TT and FF. Since
+release 1.1 the flow's final SPEF is extracted by the same open extractor, the
+same way, and the top's worst setup at SS reads 6.194 ps with the hand-off files,
+as in sign-off (6.194 ps). The open OpenROAD can't read the database's
 schema, so the open tools read the DEF, the netlist and the SPEF.
 
 Constraints
@@ -481,53 +485,113 @@ Constraints
 The source constraints (``constraints/LEVEL_MODE.sdc``) count each port budget
 from the clock's mean arrival at the level's registers, which the sign-off
 command's SDC helper measures on the built tree. The hand-off SDCs have this
-resolved. Each mode's source SDC is read at the slow corner with the routed
-netlist, the SPEF and propagated clocks, and the timer writes it back out. Every
-port delay becomes a plain ``set_input_delay`` or ``set_output_delay`` with a
-numeric budget and, as its reference pin, the register that lies nearest the mean
-arrival. There is no ``source`` line and no call to the helper. Times are in ps
-and capacitances in fF, the kit's Liberty units.
+resolved. Each mode's source SDC is read at each corner with the routed netlist,
+the SPEF and propagated clocks, and the timer writes it back out. Every port
+delay becomes a plain ``set_input_delay`` or ``set_output_delay`` with a numeric
+budget and, as its reference pin, the register that lies nearest that corner's
+mean arrival. There is no ``source`` line and no call to the helper. Times are
+in ps and capacitances in fF, the kit's Liberty units.
 
-Read at the slow corner, the hand-off SDCs give the same slack as the source
-constraints on every worst endpoint (``make handoff-views`` on ``route-25`` and
-``troute-35``):
+The mean arrival moves with the corner, and so may the reference register, so
+each corner has its own file: ``LEVEL_MODE.sdc`` at SS, ``LEVEL_MODE_typical.sdc``
+and ``LEVEL_MODE_fast.sdc``. Read at FF, the slow corner's file gave the slice's
+worst hold 0.45 ps more, and the top's 1.1 ps less, than the source constraints
+(``route-26``, ``troute-36``). Read at its own corner, each hand-off SDC gives the
+same slack as the source constraints on every worst endpoint (``make
+handoff-views`` on the clean build of release 1.1):
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 16 18 18 18
+   :widths: 16 10 12 14 16 14 18
 
    * - Level
      - Mode
+     - Corner
      - Endpoints
      - Setup (ps)
      - Hold (ps)
      - Difference (ps)
    * - ``npa_slice``
      - func
+     - slow
      - 100
-     - 3.498
-     - 19.470
+     - 4.840
+     - 17.308
+     - 0.000
+   * - ``npa_slice``
+     - func
+     - typical
+     - 100
+     - 59.604
+     - 10.774
+     - 0.000
+   * - ``npa_slice``
+     - func
+     - fast
+     - 100
+     - 84.972
+     - 7.027
      - 0.000
    * - ``npa_slice``
      - shift
+     - slow
      - 100
-     - 2,290.386
-     - 21.014
+     - 2,291.870
+     - 23.332
+     - 0.000
+   * - ``npa_slice``
+     - shift
+     - typical
+     - 100
+     - 2,345.074
+     - 14.614
+     - 0.000
+   * - ``npa_slice``
+     - shift
+     - fast
+     - 100
+     - 2,369.247
+     - 8.088
      - 0.000
    * - ``npa_top``
      - func
+     - slow
+     - 249
+     - 6.194
+     - 26.795
+     - 0.000
+   * - ``npa_top``
+     - func
+     - typical
      - 250
-     - 5.518
-     - 30.028
+     - 109.902
+     - 17.107
+     - 0.000
+   * - ``npa_top``
+     - func
+     - fast
+     - 250
+     - 161.565
+     - 11.931
      - 0.000
    * - ``npa_top``
      - shift
+     - slow
      - 261
-     - 1,423.828
-     - 30.028
+     - 1,475.029
+     - 26.795
      - 0.000
-
-At the typical and fast corners, sign-off takes as reference the register nearest
-that corner's own mean, which can be another register than the one named here.
-The port registers' spread about the mean (12.5 ps at most) bounds the
-difference, which was not measured.
+   * - ``npa_top``
+     - shift
+     - typical
+     - 261
+     - 1,730.559
+     - 17.107
+     - 0.000
+   * - ``npa_top``
+     - shift
+     - fast
+     - 261
+     - 1,859.457
+     - 12.074
+     - 0.000

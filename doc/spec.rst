@@ -962,7 +962,9 @@ between the top of ``u_slice2`` and the notch's lower edge is 24.9 um high.
   facing west, 8.64 um between the columns and 10.8 um to the core's edge
   at the notch (11.93 um to the notch edge) for the tap port's flops.
 - The tap port pins lie on both inner edges of the notch, 2.0 to 26.9 um from
-  its corner and 0.10 um inside the edge (``troute-35``).
+  its corner. The router keeps each pin 0.10 um inside the edge, and after
+  routing each pin on the notch gets a stub of its own layer and width out to
+  the edge, so that the chip reaches it (``troute-37``).
 - The soft-decision pins enter the bottom edge at the mouth of the channel
   between ``u_slice1`` and ``u_slice2``. Under the east strip, the port flops
   were placed about 400 um from the pins and the top missed by 110 ps (run
@@ -1042,16 +1044,17 @@ M8 mesh from the bump sites, so most of the drop lies in the top.
 
 The top draws about 2.8 W/mm\ :sup:`2`, so its bumps must be dense. The
 project's IR check of the routed top (``make check-top-ir-variants``, clean
-build of commit 20c1c4b) feeds the grid from bumps as ideal sources on M9:
+build of commit bdbc596, ``troute-37``) feeds the grid from bumps as ideal
+sources on M9:
 
 =================================  ==========  ==========
 Feed, VDD and VSS alternating      VDD drop    VSS drop
 =================================  ==========  ==========
-16 um bumps, 100 um grid           12.05%      17.76%
+16 um bumps, 100 um grid           12.04%      17.76%
 16 um bumps, 50 um grid            2.09%       2.42%
-16 um bumps, 40 um grid            1.30%       1.65%
-16 um bumps, 30 um grid            1.02%       1.04%
-every M9 strap along its length    0.87%       0.88%
+16 um bumps, 40 um grid            1.24%       1.65%
+16 um bumps, 30 um grid            0.90%       0.93%
+every M9 strap along its length    0.74%       0.76%
 =================================  ==========  ==========
 
 The integration notes ask for the 30 um grid, and the project's IR check of

@@ -92,3 +92,5 @@ release-1,2026-12-24,npa_slice,final,07dc437,5.3,0.0,2.7,,0,107932,12553.8,signo
 release-1,2026-12-24,npa_top,final,07dc437,5.5,0.0,11.2,,0,48089,6084.8,signoff 1.6d --release on the clean build of 20c1c4b (troute-35) in 99 min; SIGNOFF FAIL on the two tool: IR rows only (2.97%)
 route-26,2026-12-25,npa_slice,final,380f5d4,4.8,0.0,7.0,,0,107960,,ECO extracts with sign-off's extractor; capture flops to SLVT and hold-path sizing; sign-off timing (slice_timing_run5); hold correlation 0.16 ps
 troute-36,2026-12-25,npa_top,final,bdbc596,6.3,0.0,11.8,,0,48086,,same ECO and notch pin stubs on troute-35's placement and tree; sign-off timing (top_timing_run5); hold correlation 0.26 ps; pin access 87 pins clean
+clean-2,2026-12-25,npa_slice,final,bdbc596,4.8,0.0,7.0,,0,107960,12559.6,make signoff from an empty build/ in 10380 s; route-26 again; SIGNOFF PASS
+clean-2,2026-12-25,npa_top,final,bdbc596,6.2,0.0,11.9,,0,46768,6025.9,troute-37: whole top on route-26's views with the new ECO and pin stubs; same make signoff run; SIGNOFF OPEN on the two tool: IR rows only

@@ -100,6 +100,22 @@ So 1.6d still draws each slice's current at one node, and the two rows stay in
 signoff/pending with their reason updated. A top whose slice run is missing or stale also
 passes IR with no slice current at all, and only a note says so.
 
+Release 1.1
+-----------
+
+The clean build of commit bdbc596 (``troute-37``, runs/release-1.1.rst) read the same in its
+``make signoff`` run, with a passing slice run on the same build just before it::
+
+    OPEN  ir           0 of 2 items passed, 1080 s
+            fail drop/VDD: 2.9683 % (at most 1.5), 20.8 mV at u_slice1 (286.917, 93.404)
+            fail drop/VSS: 2.9756 % (at most 1.5), 20.8 mV at u_slice1 (286.917, 93.02)
+
+ir/VDD.voltage.csv again holds each slice as one row at its centre
+(``u_slice1,VDD,M1,286.9170,93.4040,0.679222``), and the slices' M6 segments into those
+columns carry 0.9 to 3.9 mA in ir/VDD.current.csv. The project's check on the same build:
+0.900% on VDD and 0.925% on VSS with 16 um bumps every 30 um, 0.736% and 0.755% fed along
+every M9 strap.
+
 Earlier runs
 ------------
 
