@@ -130,13 +130,13 @@ read 0.4 to 1.6 ps more. The two SPEFs differ on every net, not only on the trun
 router's extraction, given the kit's via resistances as sign-off gives them, still
 reads 3 to 4% more capacitance on plain nets:
 
-=====================  ==================  ==================
-Net of ``route-25``    router's extraction sign-off's
-=====================  ==================  ==================
-``bsd_data[14]``       2.401 fF, 414.5 ohm 2.317 fF, 418.3 ohm
-``core_clk``           2.738 fF, 604.7 ohm 2.939 fF, 629.7 ohm
-``clknet_0_core_clk``  8.569 fF           8.361 fF
-=====================  ==================  ==================
+=====================  ====================  ====================
+Net of ``route-25``    router's extraction   sign-off's
+=====================  ====================  ====================
+``bsd_data[14]``       2.401 fF, 414.5 ohm   2.317 fF, 418.3 ohm
+``core_clk``           2.738 fF, 604.7 ohm   2.939 fF, 629.7 ohm
+``clknet_0_core_clk``  8.569 fF              8.361 fF
+=====================  ====================  ====================
 
 Read from the DEF, the router's extraction gave ``clknet_0_core_clk`` 15.7 fF, since it
 takes the trunk rule's width, which sign-off's extractor does not. The router's

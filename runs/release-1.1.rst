@@ -66,11 +66,11 @@ Figure                   npa_slice                              npa_top
 setup at SS              +4.84 ps                               +6.19 ps
 hold at FF               +7.03 ps (``sd_data[29]``)             +11.93 ps
 power at the workload    119.16 mW                              522.12 mW
-IR drop                  0.322% (2.26 mV)                             2.97% and 2.98% (``tool:`` rows, open)
+IR drop                  0.322% (2.26 mV)                       2.97%, 2.98% (``tool:`` rows, open)
 mutants, control         93.3%, 95.0%                           93.3%, 95.0%
 DRC, LVS                 clean, pass                            clean, pass
 router violations        0                                      0
-placed cells             107,960                         46,768
+placed cells             107,960                                46,768
 die area                 31,659 um2 (goal at most 31,700)       228,447 um2 (goal at most 228,500)
 =======================  =====================================  =====================================
 
