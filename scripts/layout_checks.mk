@@ -302,3 +302,46 @@ check-pin-access:
 	  CHECK_LIB=$(abspath $(HANDOFF))/npa_top/npa_top_slow.lib > $(PIN_ACCESS_WORK).log 2>&1; \
 	status=$$?; grep -E '^(ok|FAIL) |^  [a-z_]+(\[[0-9]+\])?: [0-9]+ violations$$' $(PIN_ACCESS_WORK).log || { echo "FAIL  pin access: no result, see $(PIN_ACCESS_WORK).log"; exit 1; }; \
 	exit $$status
+
+# CAUSES OF REPAIR CELLS
+# For each repair step of each level, the nets that the step buffered or
+# rebuilt and why (scripts/repair_causes.tcl), and tables of them by cause,
+# unit, fan-out, wire length and drive (scripts/repair_causes.py). The steps
+# are named as in the size report: the placer's own repair, the slew repair
+# after placement, and setup repair at placement, after the tree and at global
+# routing. Only the first two are judged against the limits without their
+# buffers; the setup repairs work for the clock by their nature.
+CAUSE_WORK ?= $(LAYOUT_CHECK_WORK)/repair_causes
+CAUSE_STEPS = 'gp:3_2_place_iop:3_3_place_gp:^rebuffer[0-9]+$$:1:0' \
+  'rsz:3_3_place_gp:3_4_place_resized:^load_slew[0-9]+$$:1:0' \
+  'dp:3_4_place_resized:3_5_place_dp:^(rebuffer|remap)[0-9]+$$:0:0' \
+  'cts:3_5_place_dp:4_1_cts:^(rebuffer|remap)[0-9]+$$:0:1' \
+  'grt:4_1_cts:5_1_grt:^(rebuffer|remap|load_slew)[0-9]+$$:0:1'
+
+define cause_level
+	for step in $(CAUSE_STEPS); do \
+	  IFS=: read name before after pattern evaluate propagated <<< "$$step"; \
+	  out=$(CAUSE_WORK)/$(1)_$$name; mkdir -p $$out; rm -f $$out/trees.tsv; \
+	  $(2) LOG_DIR=$$out $(LAYOUT_RUN) RUN_SCRIPT=$(abspath scripts/repair_causes.tcl) RUN_LOG_NAME_STEM=causes \
+	    CAUSE_BEFORE=$(3)/$$before.odb CAUSE_AFTER=$(3)/$$after.odb CAUSE_NAMES="$$pattern" \
+	    CAUSE_SDC=$(3)/2_floorplan.sdc CAUSE_LEVEL=$(1) CAUSE_EVAL=$$evaluate CAUSE_PROPAGATED=$$propagated \
+	    CAUSE_OUT=$$out/trees.tsv CAUSE_LIMIT=60 > /dev/null || { echo "FAIL  $(1) $$name: see $$out/causes.log"; status=1; continue; }; \
+	  grep -h '^ok\|^FAIL' $$out/causes.log | sed "s/^/$(1) $$name: /"; \
+	  python3 scripts/repair_causes.py $$out/trees.tsv "$(1), $$name" > $$out/tables.txt || status=1; \
+	  head -1 $$out/tables.txt; \
+	done;
+endef
+
+.PHONY: repair-causes repair-causes-test
+repair-causes:
+	@mkdir -p $(CAUSE_WORK); status=0; \
+	$(call cause_level,slice,$(SLICE_MAKE),$(SLICE_RESULTS)) \
+	$(call cause_level,top,$(TOP_MAKE),$(TOP_RESULTS)) \
+	exit $$status
+
+# A tree table without its cause column must be refused.
+repair-causes-test:
+	@if python3 scripts/repair_causes.py tests/cases/repair_causes/no_cause_column.tsv > $(CAUSE_WORK)_test.log 2>&1; then \
+	  echo "FAIL  repair_causes.py read a table without its cause column"; exit 1; fi; \
+	grep -q 'columns missing: cause_placed' $(CAUSE_WORK)_test.log || { echo "FAIL  repair_causes.py failed, but not on the column"; exit 1; }; \
+	echo "ok    tests/cases/repair_causes/no_cause_column.tsv refused: $$(cat $(CAUSE_WORK)_test.log)"
