@@ -47,14 +47,17 @@ proc score {slacks} {
 
 set kept 0
 dict for {name pin} $ends {
-  set before [end_slacks $pin]
-  set path {}
-  foreach corner $::env(CORNERS) {
-    set candidate [find_timing_paths -path_delay max -corner $corner -to $pin]
-    if {[llength $candidate] && ($path eq "" || [get_property $candidate slack] < [get_property $path slack])} {
-      set path $candidate
-    }
+  # The end is found again by name: a flop swapped for an earlier end of the
+  # same flop leaves the timer's pins of its old master behind.
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
   }
+  if {$pin eq ""} {
+    eco_say "setup: $name is gone, left as it is"
+    continue
+  }
+  set before [end_slacks $pin]
   set current $before
   set count 0
   # The capture flop's SLVT twin raises both setup and hold slack, where the
@@ -62,6 +65,18 @@ dict for {name pin} $ends {
   if {[fast_capture $pin $hold_margin]} {
     set current [end_slacks $pin]
     incr count
+  }
+  # The worst path is found after the flop's swap, whose new master leaves
+  # the timer's pins of the old one behind.
+  set path {}
+  foreach corner $::env(CORNERS) {
+    set candidate [find_timing_paths -path_delay max -corner $corner -to $pin]
+    if {[llength $candidate] && ($path eq "" || [get_property $candidate slack] < [get_property $path slack])} {
+      set path $candidate
+    }
+  }
+  if {$path eq ""} {
+    continue
   }
   foreach point [get_property $path points] {
     if {[worst_of $current 0] >= $setup_margin} {
