@@ -17,7 +17,7 @@ In the same checkout, moved to commit 07dc437, we then ran on that build:
 - ``make handoff-reports check-handoff check-handoff-test views-test size-report
   size-report-test check-hold-correlation check-hold-correlation-test check-top-ir``.
 
-The release commit (tag ``v1.0``) adds only this record, the README and the runs table to
+The release commit, 48cd955, adds only this record, the README and the runs table to
 commit 07dc437.
 
 Verdicts
@@ -117,20 +117,20 @@ What was not run
   changed. The reset, scan shift, SLVT, floorplan, layout and equivalence checks were
   therefore not repeated, and their results are those of the clean build.
 - The top's IR rows are open, so the top is not signed off and its release run fails.
-- No chip-level router was run against the top's abstract before the tag. The check
+- No chip-level router was run against the top's abstract before the release commit. The check
   made afterwards fails (below).
 - The hand-off SDCs were compared with the source constraints at the slow corner only.
 - CI had not run on the release commits when this record was written.
 
-After the tag
--------------
+After the release commit
+------------------------
 
-``.ci/run`` ran once from a fresh clone of commit d8c293c (the tag plus a table fix in
+``.ci/run`` ran once from a fresh clone of commit d8c293c (the release commit plus a table fix in
 tools/README.rst), with an empty build/ and an empty HOME. It passed in 49 min, hand-off
 views, their read-back and every bad input included. Its routed DEFs of both levels equal
 the clean build's byte for byte.
 
-``make check-pin-access`` was written after the tag and run on the hand-off of the working
+``make check-pin-access`` was written after the release commit and run on the hand-off of the working
 build, whose abstract equals the release's. It wires the top's abstract into a test chip
 with the layout's router, from pins on the chip's top edge. The two west-edge control pins
 (``reg_req``, ``smp_valid``) route clean. Every one of the 85 tap port pins, which stand

@@ -155,12 +155,12 @@ What was not run or not checked
   ECO reads them.
 - The layouts were not built again after commit bdbc596; the later commits change no
   input of a layout.
-- CI had not run on the tagged commit when the tag was made (below).
+- CI had not run on the release commit, 5b76dd4, when this record was written (below).
 
-After the tag
--------------
+After the release commit
+------------------------
 
-``.ci/run`` ran once from a fresh clone at the tag, with an empty build/ and an empty
+``.ci/run`` ran once from a fresh clone of commit 5b76dd4, with an empty build/ and an empty
 HOME. It passed in 59 min, with the hand-off SDCs of all three corners, their read-back,
 ``check-pin-access`` (87 pins, no violation), the size report and every bad input. Its
 routed DEFs of both levels equal the clean build's of bdbc596 byte for byte.
