@@ -16,7 +16,10 @@ set cell_stages {
 # hold), so the first stage tells them apart. The placer's own repair pass
 # (timing-driven global placement, 3_3) works for the slew, load and fan-out
 # limits and for the clock period at once, and its buffers are counted with
-# the limits here. That split cannot be made exactly.
+# the limits here. That split cannot be made exactly. Since the placer's
+# repairs are no longer kept, the setup repair at placement and after the
+# tree also mends slew (load_slew) and hold (hold) on the way, and its cells
+# are counted with those kinds.
 #
 # No line takes latches. The chains are stitched within one clock domain and
 # need no lock-up latch, so a latch would be new and fails the report.
@@ -27,8 +30,10 @@ set cell_kinds {
   {design "clock gates" "synthesis" 1_synth CORE {^ICG} {.*}}
   {design "port buffers" "placement" 3_3_place_gp CORE {^(BUF|HB)} {^(input|output)\d+$}}
   {design "slew and fan-out buffers" "global placement" 3_3_place_gp CORE {^(BUF|HB|INV|CKINV)} {^rebuffer\d+$}}
-  {design "slew and fan-out buffers" "repair after placement" 3_4_place_resized CORE {^(BUF|HB)} {^load_slew\d+$}}
-  {design "slew and fan-out buffers" "repair after global routing" 5_1_grt CORE {^(BUF|HB)} {^load_slew\d+$}}
+  {design "slew and fan-out buffers" "repair after placement" 3_4_place_resized CORE {^(BUF|HB)} {^(load_slew|wire)\d+$}}
+  {design "slew and fan-out buffers" "setup repair at placement" 3_5_place_dp CORE {^(BUF|HB)} {^(load_slew|wire)\d+$}}
+  {design "slew and fan-out buffers" "repair after the tree" 4_1_cts CORE {^(BUF|HB)} {^(load_slew|wire)\d+$}}
+  {design "slew and fan-out buffers" "repair after global routing" 5_1_grt CORE {^(BUF|HB)} {^(load_slew|wire)\d+$}}
   {design "setup repair" "buffers, floorplan" 2_1_floorplan CORE {^(BUF|HB|INV|CKINV)} {^rebuffer\d+$}}
   {design "setup repair" "buffers, placement" 3_5_place_dp CORE {^(BUF|HB|INV|CKINV)} {^rebuffer\d+$}}
   {design "setup repair" "rebuilt logic, placement" 3_5_place_dp CORE {.*} {^remap\d+$}}
@@ -38,6 +43,7 @@ set cell_kinds {
   {design "setup repair" "rebuilt logic, global routing" 5_1_grt CORE {.*} {^remap\d+$}}
   {design "clock tree" "tree builder" 4_1_cts CORE {^BUF} {^clkbuf_}}
   {design "clock tree" "tap-store clock buffers" 4_1_cts CORE {^BUF} {^sram_clkbuf_\d+$}}
+  {design "hold buffers" "setup repair at placement" 3_5_place_dp CORE {^(BUF|HB)} {^hold\d+$}}
   {design "hold buffers" "clock tree" 4_1_cts CORE {^(BUF|HB)} {^hold\d+$}}
   {design "hold buffers" "global routing" 5_1_grt CORE {^(BUF|HB)} {^hold\d+$}}
   {design "hold buffers" "ECO after routing" 5_2_route CORE {^BUF} {^eco_hold\d*_\d+$}}
