@@ -163,7 +163,7 @@ define handoff_sdc
 	done; done
 endef
 
-.PHONY: handoff handoff-views handoff-reports check-handoff check-handoff-test
+.PHONY: handoff handoff-views handoff-reports handoff-reports-test check-handoff check-handoff-test
 handoff: handoff-views
 	$(MAKE) handoff-reports
 
@@ -182,11 +182,27 @@ handoff-views: route views-top
 
 # Short excerpts of each level's sign-off reports, which must come from a run
 # on the DEF that is handed over.
+# The handed-over GDS must be the file that the run read.
 handoff-reports:
 	for level in $(HANDOFF_LEVELS); do \
 	  python3 scripts/handoff_reports.py $(HANDOFF_SIGNOFF)/$$level $$level $(HANDOFF)/$$level/$${level}_signoff.txt \
-	    $(FLOW_WORK:$(abspath .)/%=%)/results/asap7/$$level/base/6_final.def || exit 1; \
+	    $(FLOW_WORK:$(abspath .)/%=%)/results/asap7/$$level/base/6_final.def \
+	    $(FLOW_WORK:$(abspath .)/%=%)/results/asap7/$$level/base/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
 	done
+	cd $(HANDOFF) && sha256sum */*.gds */*.def */*.v */*.spef */*.lef */*.lib */*.sdc > SHA256SUMS
+
+# A handed-over GDS with one byte more than the signed one must be refused.
+handoff-reports-test:
+	rm -rf $(HANDOFF_TEST)/gds && mkdir -p $(HANDOFF_TEST)/gds
+	cp $(HANDOFF)/npa_slice/npa_slice.gds $(HANDOFF_TEST)/gds/npa_slice.gds
+	printf '\0' >> $(HANDOFF_TEST)/gds/npa_slice.gds
+	if python3 scripts/handoff_reports.py $(HANDOFF_SIGNOFF)/npa_slice npa_slice $(HANDOFF_TEST)/gds/excerpts.txt \
+	  $(FLOW_WORK:$(abspath .)/%=%)/results/asap7/npa_slice/base/6_final.def \
+	  $(FLOW_WORK:$(abspath .)/%=%)/results/asap7/npa_slice/base/6_final.gds $(HANDOFF_TEST)/gds/npa_slice.gds \
+	  > $(HANDOFF_TEST)/gds/check.log 2>&1; then echo "handoff-reports passed a spoiled GDS"; exit 1; fi
+	grep -q 'is not the GDS that the sign-off run' $(HANDOFF_TEST)/gds/check.log || \
+	  { echo "handoff-reports failed, but not on the GDS"; cat $(HANDOFF_TEST)/gds/check.log; exit 1; }
+	echo "handoff-reports refuses a spoiled GDS: $$(cat $(HANDOFF_TEST)/gds/check.log)"
 
 # Every view is read back by the open tools. The top reads the slice's
 # abstract and timing views from the hand-off folder.

@@ -6,6 +6,9 @@ from pathlib import Path
 
 run, level, output = Path(sys.argv[1]), sys.argv[2], Path(sys.argv[3])
 layout = sys.argv[4]
+# The GDS that sign-off read (its path as the run names it) and the file
+# that is handed over, which must be the same bytes.
+signed_gds, handed_gds = sys.argv[5], Path(sys.argv[6])
 
 
 def digest(path):
@@ -30,6 +33,13 @@ report = json.loads(report_file.read_text())
 # compared, because every merge of the GDS stamps it with a new date.
 if report["inputs"].get(layout) != digest(layout):
     refuse(f"the sign-off run in {run} read another {layout}")
+if signed_gds not in report["inputs"]:
+    refuse(f"the sign-off run in {run} names no {signed_gds} among its inputs")
+if not handed_gds.is_file():
+    refuse(f"no {handed_gds}")
+gds_digest = digest(handed_gds)
+if report["inputs"][signed_gds] != gds_digest:
+    refuse(f"{handed_gds} is not the GDS that the sign-off run in {run} read")
 
 
 def items(check, keep=lambda name: True):
@@ -52,7 +62,8 @@ def tail(path, markers):
     return [f"  {path.relative_to(run)}: {line.strip()}" for line in found]
 
 
-sections = [f"{level}: SIGNOFF {report['verdict']}, sign-off {report['version']}", ""]
+sections = [f"{level}: SIGNOFF {report['verdict']}, sign-off {report['version']}",
+            f"GDS handed over: sha256 {gds_digest}, the file that this run read", ""]
 # Setup at the slow corner and hold at the fast one, in each mode
 sections += items("slack", lambda name: re.fullmatch(r"(setup/\w+/SS|hold/\w+/FF)", name) is not None)
 sections += [""] + items("power")
