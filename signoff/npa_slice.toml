@@ -6,6 +6,18 @@ synth = "build/synth/npa_slice/netlist.v"
 def = "build/flow/results/asap7/npa_slice/base/6_final.def"
 gds = "build/flow/results/asap7/npa_slice/base/6_final.gds"
 
+# Targets of the area and power recovery, against release 1.1's clean build
+# (107,960 placed cells, 119.16 mW): the engine's routed design cells at most
+# 406,000, four slices at 90,000 and the top at 46,000 here (tie cells
+# included), and the power at the workload at least 10% lower.
+[[goal]]
+figure = "placed_cells"
+max = 90000
+
+[[goal]]
+figure = "power_mw"
+max = 107
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]

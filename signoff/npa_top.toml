@@ -6,6 +6,18 @@ synth = "build/synth/npa_top/netlist.v"
 def = "build/flow/results/asap7/npa_top/base/6_final.def"
 gds = "build/flow/results/asap7/npa_top/base/6_final.gds"
 
+# Targets of the area and power recovery, against release 1.1's clean build
+# (46,768 placed cells; 522.12 mW for the engine): the engine's routed design
+# cells at most 406,000, the top at 46,000 and four slices at 90,000 (tie cells
+# included), and the engine's power at the workload at least 10% lower.
+[[goal]]
+figure = "placed_cells"
+max = 46000
+
+[[goal]]
+figure = "power_mw"
+max = 470
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
