@@ -89,12 +89,12 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(STAMPS)/flow-top-sdc.sha
 SLICE_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorplan.odb flow/tapcell.tcl:2_3_floorplan_tapcell.odb \
   flow/slice/pdn.tcl:2_4_floorplan_pdn.odb flow/slice/macros.tcl:2_2_floorplan_macro.odb \
   flow/scan_stitch.tcl:3_1_place_gp_skip_io.odb flow/slice/pins.tcl:3_2_place_iop.odb \
-  flow/place_repair.tcl:3_5_place_dp.odb flow/place_setup.tcl:3_3_place_gp.odb $(PNR_PLACE_HOOK):3_3_place_gp.odb
+  flow/place_repair.tcl:3_5_place_dp.odb
 TOP_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorplan.odb flow/top/outline.tcl:2_2_floorplan_macro.odb \
   flow/top/macros.tcl:2_2_floorplan_macro.odb flow/top/pdn.tcl:2_4_floorplan_pdn.odb \
   flow/tapcell.tcl:2_3_floorplan_tapcell.odb flow/scan_stitch.tcl:3_1_place_gp_skip_io.odb \
   flow/top_scan_stitch.tcl:3_1_place_gp_skip_io.odb flow/top/pins.tcl:3_2_place_iop.odb flow/top_place_post.tcl:3_3_place_gp.odb \
-  flow/place_repair.tcl:3_5_place_dp.odb flow/place_setup.tcl:3_3_place_gp.odb $(PNR_PLACE_HOOK):3_3_place_gp.odb flow/top_cts_pre.tcl:4_1_cts.odb flow/top_cts_post.tcl:4_1_cts.odb \
+  flow/place_repair.tcl:3_5_place_dp.odb flow/top_cts_pre.tcl:4_1_cts.odb flow/top_cts_post.tcl:4_1_cts.odb \
   flow/top/route_setup.tcl:5_1_grt.odb $(PNR_ROUTE_HOOK):5_1_grt.odb flow/eco_extract.tcl:5_2_route.odb flow/extract_open.tcl:5_2_route.odb \
   flow/top_final_pre.tcl:6_final.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_setup.tcl:5_2_route.odb flow/eco_size.tcl:5_2_route.odb flow/top/eco.tcl:5_2_route.odb flow/top/eco.mk:5_2_route.odb flow/top/pin_stubs.tcl:5_2_route.odb
 

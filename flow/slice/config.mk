@@ -52,18 +52,6 @@ export SCAN_CHAIN_MAX  = 400
 export SCAN_CHAIN_ENDS = south
 export SCAN_SYNC_FIRST_STAGE = *sync*meta*
 export PLACE_DENSITY   = 0.64
-# The placer's own repair passes are not kept. They ran on a rough placement
-# and left 40,310 cells on release 1.1's slice, over half of them on nets
-# under 10 um inside the accumulator and the lanes; at the final placement
-# the slew repair needed 16,153 buffers in their place (runs/repair_causes.rst).
-# The placer still weights nets by timing. Slack beyond the target is given
-# back for area from placement on (the tool settings' placement hook).
-export GPL_KEEP_OVERFLOW = 0
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_setup.tcl
-# Without the placer's buffers, full-adder outputs met the 60 ps limit on
-# estimated wires and reached 64 ps once routed (17 pins over it). The slew
-# repairs after placement and global routing keep 10% of the limit in hand.
-export SLEW_MARGIN     = 10
 
 # CLOCK TREE, ROUTING AND VIEWS
 # Kept apart, so that a change there restarts the slice from its clock tree

@@ -27,10 +27,6 @@ export FLOW_SDC_FILES = $(RESULTS_DIR)/1_2_yosys.sdc $(FLOW_SCRIPTS)/scan_free.s
 # covers the few ps by which hold inside the slice reads worse in flat
 # timing of the whole engine.
 export HOLD_SLACK_MARGIN = 4
-# With slack beyond the target given back for area, the repairs after the
-# tree and after global routing aim at the ECO's 5 ps setup margin rather
-# than at zero, which the ECO could not make up on its own (2.8 ps).
-export SETUP_SLACK_MARGIN = 5
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl

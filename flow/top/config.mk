@@ -65,13 +65,6 @@ export SCAN_CHAIN_MAX  = 400
 export SCAN_CHAIN_ENDS = north
 export SCAN_SYNC_FIRST_STAGE = *sync*meta*
 export PLACE_DENSITY   = 0.60
-# The placer's own repair passes are not kept: they left 25,148 buffers on
-# release 1.1's top, a fifth of them on short nets that break no limit. The
-# slew repair after placement and the setup repair buffer the long nets
-# across the L at the final placement (runs/repair_causes.rst). Slack beyond
-# the target is given back for area from placement on.
-export GPL_KEEP_OVERFLOW = 0
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_setup.tcl
 
 # CLOCK TREE
 # The tree is built without the tap store's clock pins, which join the
