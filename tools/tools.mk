@@ -7,9 +7,8 @@ OPENROAD ?= openroad
 # Clock tree settings of the router's own, passed to the layout flow
 PNR_CTS_ARGS ?= -max_slew 35 -max_skew 40
 PNR_CTS_HOOK ?= $(abspath tools/hooks/cts_repair_price.tcl)
-PNR_PLACE_HOOK ?= $(abspath tools/hooks/place_repair_price.tcl)
 PNR_ROUTE_HOOK ?= $(abspath tools/hooks/trunk_routing.tcl)
-PNR_FLOW_VARS = PNR_PLACE_HOOK=$(PNR_PLACE_HOOK) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" PNR_CTS_HOOK=$(PNR_CTS_HOOK) PNR_ROUTE_HOOK=$(PNR_ROUTE_HOOK)
+PNR_FLOW_VARS = PNR_CTS_ARGS="$(PNR_CTS_ARGS)" PNR_CTS_HOOK=$(PNR_CTS_HOOK) PNR_ROUTE_HOOK=$(PNR_ROUTE_HOOK)
 
 # Four-state simulation, called with the top module's name and the sources. Kit cell
 # models are read without their timing blocks.
