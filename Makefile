@@ -135,7 +135,7 @@ HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
 HANDOFF_LEVELS = npa_slice npa_top
 HANDOFF_SIGNOFF = build/signoff
-HANDOFF_OPENROAD = timeout 1800 $(FLOW_MAKE) OPENROAD_EXE=$(OPENROAD) SLICE_VIEWS=$(SLICE_VIEWS)
+HANDOFF_OPENROAD = timeout 1800 $(FLOW_MAKE) OPENROAD_EXE=$(OPENROAD) NUM_CORES=2 SLICE_VIEWS=$(SLICE_VIEWS)
 handoff_config = $(abspath flow/$(patsubst npa_%,%,$(1))/config.mk)
 
 # Each mode's SDC is written from a session of the source constraints at each
@@ -146,21 +146,25 @@ handoff_config = $(abspath flow/$(patsubst npa_%,%,$(1))/config.mk)
 # has its own file. LEVEL_MODE.sdc is the slow corner's.
 handoff_sdc_name = $(abspath $(HANDOFF))/$(1)/$(1)_$$mode$$(test $$corner = slow || echo _$$corner).sdc
 handoff_typical_libs = 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(if $(filter npa_top,$(1)),$(SLICE_VIEWS)/npa_slice_typical.lib)'
+# The six session pairs of a level (mode and corner) run side by side, two
+# threads each, and the level fails if any pair fails.
 define handoff_sdc
-	for mode in func shift; do for corner in slow typical fast; do \
-	  $(HANDOFF_OPENROAD) DESIGN_CONFIG=$(call handoff_config,$(1)) $(call handoff_typical_libs,$(1)) run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) \
-	    RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$${corner}_source HANDOFF_CORNER=$$corner \
-	    HANDOFF_NETLIST=$(abspath $(HANDOFF))/$(1)/$(1).v HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)/$(1).spef \
-	    HANDOFF_SDC_IN=$(abspath constraints)/$(1)_$$mode.sdc HANDOFF_SDC_OUT=$(call handoff_sdc_name,$(1)) \
-	    HANDOFF_TIMING=$(abspath $(HANDOFF_WORK))/$(1)_$${mode}_$${corner}_source.tsv > /dev/null || exit 1; \
-	  $(HANDOFF_OPENROAD) DESIGN_CONFIG=$(call handoff_config,$(1)) $(call handoff_typical_libs,$(1)) run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) \
-	    RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$${corner}_handoff HANDOFF_CORNER=$$corner \
-	    HANDOFF_NETLIST=$(abspath $(HANDOFF))/$(1)/$(1).v HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)/$(1).spef \
-	    HANDOFF_SDC_IN=$(call handoff_sdc_name,$(1)) \
-	    HANDOFF_TIMING=$(abspath $(HANDOFF_WORK))/$(1)_$${mode}_$${corner}_handoff.tsv > /dev/null || exit 1; \
-	  python3 scripts/check_handoff.py timing $(HANDOFF_WORK)/$(1)_$${mode}_$${corner}_source.tsv \
-	    $(HANDOFF_WORK)/$(1)_$${mode}_$${corner}_handoff.tsv || exit 1; \
-	done; done
+	pids=""; for mode in func shift; do for corner in slow typical fast; do \
+	  ( $(HANDOFF_OPENROAD) DESIGN_CONFIG=$(call handoff_config,$(1)) $(call handoff_typical_libs,$(1)) run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) \
+	      RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$${corner}_source HANDOFF_CORNER=$$corner \
+	      HANDOFF_NETLIST=$(abspath $(HANDOFF))/$(1)/$(1).v HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)/$(1).spef \
+	      HANDOFF_SDC_IN=$(abspath constraints)/$(1)_$$mode.sdc HANDOFF_SDC_OUT=$(call handoff_sdc_name,$(1)) \
+	      HANDOFF_TIMING=$(abspath $(HANDOFF_WORK))/$(1)_$${mode}_$${corner}_source.tsv > /dev/null || exit 1; \
+	    $(HANDOFF_OPENROAD) DESIGN_CONFIG=$(call handoff_config,$(1)) $(call handoff_typical_libs,$(1)) run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) \
+	      RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$${corner}_handoff HANDOFF_CORNER=$$corner \
+	      HANDOFF_NETLIST=$(abspath $(HANDOFF))/$(1)/$(1).v HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)/$(1).spef \
+	      HANDOFF_SDC_IN=$(call handoff_sdc_name,$(1)) \
+	      HANDOFF_TIMING=$(abspath $(HANDOFF_WORK))/$(1)_$${mode}_$${corner}_handoff.tsv > /dev/null || exit 1; \
+	    python3 scripts/check_handoff.py timing $(HANDOFF_WORK)/$(1)_$${mode}_$${corner}_source.tsv \
+	      $(HANDOFF_WORK)/$(1)_$${mode}_$${corner}_handoff.tsv ) & pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status = 0 ] || { echo "FAIL  hand-off SDCs of $(1): a session or a comparison failed"; exit 1; }
 endef
 
 .PHONY: handoff handoff-views handoff-reports handoff-reports-test check-handoff check-handoff-test
@@ -205,18 +209,20 @@ handoff-reports-test:
 	echo "handoff-reports refuses a spoiled GDS: $$(cat $(HANDOFF_TEST)/gds/check.log)"
 
 # Every view is read back by the open tools. The top reads the slice's
-# abstract and timing views from the hand-off folder.
+# abstract and timing views from the hand-off folder. The three sessions of
+# a level run side by side, two threads each.
 check-handoff:
 	rm -rf $(HANDOFF_WORK)/check
 	mkdir -p $(HANDOFF_WORK)/check
 	status=0; \
 	for level in $(HANDOFF_LEVELS); do \
 	  for mode in func shift def; do \
-	    timeout 1800 $(FLOW_MAKE) OPENROAD_EXE=$(OPENROAD) DESIGN_CONFIG=$(abspath flow)/$${level#npa_}/config.mk \
-	      SLICE_VIEWS=$(abspath $(HANDOFF))/npa_slice run RUN_SCRIPT=$(abspath scripts/check_handoff.tcl) \
-	      RUN_LOG_NAME_STEM=check_handoff_$$mode HANDOFF_LEVEL_DIR=$(abspath $(HANDOFF))/$$level HANDOFF_MODE=$$mode > /dev/null; \
-	    cp $(FLOW_WORK)/logs/asap7/$$level/base/check_handoff_$$mode.log $(HANDOFF_WORK)/check/$${level}_$$mode.log; \
+	    ( timeout 1800 $(FLOW_MAKE) OPENROAD_EXE=$(OPENROAD) NUM_CORES=2 DESIGN_CONFIG=$(abspath flow)/$${level#npa_}/config.mk \
+	        SLICE_VIEWS=$(abspath $(HANDOFF))/npa_slice run RUN_SCRIPT=$(abspath scripts/check_handoff.tcl) \
+	        RUN_LOG_NAME_STEM=check_handoff_$$mode HANDOFF_LEVEL_DIR=$(abspath $(HANDOFF))/$$level HANDOFF_MODE=$$mode > /dev/null; \
+	      cp $(FLOW_WORK)/logs/asap7/$$level/base/check_handoff_$$mode.log $(HANDOFF_WORK)/check/$${level}_$$mode.log ) & \
 	  done; \
+	  wait; \
 	  python3 scripts/check_handoff.py views $(HANDOFF) $$level $(PYTHON_EXE) $(HANDOFF_WORK)/check \
 	    $(FLOW_WORK)/results/asap7/$$level/base || status=1; \
 	done; \
