@@ -7,19 +7,25 @@ import sys
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 
 
-# Hold, output hold and removal ends of one mode and corner, in ps.
-def read_signoff(path):
+KINDS = {"hold": ("min", ("hold", "output hold", "removal")),
+         "setup": ("max", ("setup", "output setup", "recovery"))}
+
+
+# Hold, output hold and removal ends (or setup, output setup and recovery
+# ends) of one mode and corner, in ps.
+def read_signoff(path, check):
+    side, kinds = KINDS[check]
     ends = {}
     with open(path) as handle:
         for row in csv.reader(handle, delimiter="\t"):
-            if not row or row[0] != "slack" or row[1] != "min":
+            if not row or row[0] != "slack" or row[1] != side:
                 continue
-            if row[2] not in ("hold", "output hold", "removal") or len(row) != 7:
+            if row[2] not in kinds or len(row) != 7:
                 raise ValueError(f"{path}: unparsed slack line {row}")
             slack = float(row[4]) * 1000.0
             ends[row[5]] = min(slack, ends.get(row[5], slack))
     if not ends:
-        raise ValueError(f"{path}: no hold slack lines")
+        raise ValueError(f"{path}: no {check} slack lines")
     return ends
 
 
@@ -40,8 +46,9 @@ def read_eco(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
+    parser.add_argument("--check", choices=sorted(KINDS), default="hold")
     parser.add_argument("--signoff", required=True, help="the level's timing folder of a sign-off run")
-    parser.add_argument("--eco", required=True, nargs="+", help="the ECO session's hold ends, one file a mode")
+    parser.add_argument("--eco", required=True, nargs="+", help="the ECO session's ends of the check, one file a mode")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
@@ -54,10 +61,10 @@ def main():
 
     failures = 0
     worst_gap = 0.0
-    print(f"hold correlation, {args.level}: sign-off against the ECO's reading, ps")
+    print(f"{args.check} correlation, {args.level}: sign-off against the ECO's reading, ps")
     for mode in args.modes:
         for corner, eco_corner in CORNERS.items():
-            signoff = read_signoff(os.path.join(args.signoff, mode, corner, "sta.tsv"))
+            signoff = read_signoff(os.path.join(args.signoff, mode, corner, "sta.tsv"), args.check)
             if (mode, eco_corner) not in eco:
                 print(f"FAIL  {mode} {corner}: no ECO reading")
                 failures += 1
@@ -85,7 +92,7 @@ def main():
                 failures += bool(mark)
                 print(f"    {theirs:9.2f} {mine:9.2f} {gap:+7.2f}  {end}{mark}")
     verdict = "ok   " if failures == 0 else "FAIL "
-    print(f"{verdict} hold-correlation {args.level}: largest gap {worst_gap:.2f} ps over the "
+    print(f"{verdict} {args.check}-correlation {args.level}: largest gap {worst_gap:.2f} ps over the "
           f"{args.count} worst ends of each side (at most {args.tolerance:.2f}), {failures} misses")
     return 1 if failures else 0
 
@@ -94,5 +101,5 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except (OSError, ValueError) as error:
-        print(f"FAIL  hold-correlation: {error}")
+        print(f"FAIL  correlation: {error}")
         sys.exit(1)

@@ -38,3 +38,22 @@ foreach corner $::env(CORNERS) {
 }
 close $out
 file rename -force $out_file.new $out_file
+
+# SETUP ENDS
+# Every end under 30 ps of setup slack at each corner, in ps, in a file of
+# its own.
+set out_file $::env(CHECK_OUT_SETUP)
+set out [open $out_file.new w]
+foreach corner $::env(CORNERS) {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 30] {
+    puts $out [join [list $mode $corner [get_full_name [get_property $path endpoint]] \
+      [format %.3f [get_property $path slack]]] \t]
+    incr count
+  }
+  puts $out [join [list $mode $corner ends $count] \t]
+  puts "setup correlation: $mode, $corner corner, $count ends under 30 ps"
+}
+close $out
+file rename -force $out_file.new $out_file

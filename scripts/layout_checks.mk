@@ -180,8 +180,8 @@ check-layout-tests:
 	$(foreach case,$(wildcard tests/cases/slice_crossings/*.tcl),$(call layout_case,$(case),$(CROSSINGS_CHECK))) \
 	exit $$status
 
-# HOLD CORRELATION
-# The ten worst hold ends of each mode at SS, TT and FF, from the ECO's reading of
+# HOLD AND SETUP CORRELATION
+# The ten worst hold ends, and the ten worst setup ends, of each mode at SS, TT and FF, from the ECO's reading of
 # the routed level and from the level's last sign-off run, must agree to
 # within HOLD_CORRELATION_TOLERANCE (ps). Since the ECO extracts with sign-off's
 # own extractor and reads the SPEF before and after the SDC as sign-off does,
@@ -192,6 +192,7 @@ SLICE_SIGNOFF_TIMING ?= build/signoff/npa_slice/timing
 TOP_SIGNOFF_TIMING ?= build/signoff/npa_top/timing
 HOLD_CORRELATION_WORK = $(LAYOUT_CHECK_WORK)/hold_correlation
 hold_ends = $(HOLD_CORRELATION_WORK)/$(1)_$(2).tsv
+setup_ends = $(HOLD_CORRELATION_WORK)/$(1)_$(2)_setup.tsv
 
 # Level, level's check command, SDC stem, sign-off timing folder, results folder,
 # the level's own typical views. The ECO repairs at SS and FF only, and TT is
@@ -201,11 +202,14 @@ define hold_correlation
 	  $(2) RUN_SCRIPT=$(abspath scripts/hold_correlation.tcl) RUN_LOG_NAME_STEM=hold_correlation_$$mode \
 	    CORNERS="slow fast typical" 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(6)' \
 	    CHECK_DB=$(5)/$(STAGE).odb CHECK_SDC=$(abspath constraints/$(3))_$$mode.sdc CHECK_MODE=$$mode \
-	    CHECK_WORK=$(HOLD_CORRELATION_WORK)/$(1) CHECK_OUT=$(call hold_ends,$(1),$$mode) > /dev/null || \
+	    CHECK_WORK=$(HOLD_CORRELATION_WORK)/$(1) CHECK_OUT=$(call hold_ends,$(1),$$mode) \
+	    CHECK_OUT_SETUP=$(call setup_ends,$(1),$$mode) > /dev/null || \
 	    { echo "FAIL  hold-correlation $(1): the ECO's reading of $$mode did not run"; status=1; }; \
 	done; \
 	python3 scripts/hold_correlation.py --level $(1) --signoff $(4) --tolerance $(HOLD_CORRELATION_TOLERANCE) \
-	  --eco $(call hold_ends,$(1),func) $(call hold_ends,$(1),shift) || status=1;
+	  --eco $(call hold_ends,$(1),func) $(call hold_ends,$(1),shift) || status=1; \
+	python3 scripts/hold_correlation.py --level $(1) --check setup --signoff $(4) --tolerance $(HOLD_CORRELATION_TOLERANCE) \
+	  --eco $(call setup_ends,$(1),func) $(call setup_ends,$(1),shift) || status=1;
 endef
 
 .PHONY: check-hold-correlation check-hold-correlation-test
@@ -225,12 +229,14 @@ check-hold-correlation-test:
 	    mkdir -p $$spoiled/$$mode/$$corner; \
 	    awk -f $$case $(SLICE_SIGNOFF_TIMING)/$$mode/$$corner/sta.tsv > $$spoiled/$$mode/$$corner/sta.tsv || status=1; \
 	  done; done; \
-	  log=$$spoiled.log; \
-	  if python3 scripts/hold_correlation.py --level npa_slice --signoff $$spoiled --tolerance $(HOLD_CORRELATION_TOLERANCE) \
-	       --eco $(call hold_ends,npa_slice,func) $(call hold_ends,npa_slice,shift) > $$log 2>&1; then \
+	  log=$$spoiled.log; item=$$(sed -n '1s/^# expect FAIL //p' $$case); check=$${item%%-*}; \
+	  if [ $$check = setup ]; then ends="$(call setup_ends,npa_slice,func) $(call setup_ends,npa_slice,shift)"; \
+	  else ends="$(call hold_ends,npa_slice,func) $(call hold_ends,npa_slice,shift)"; fi; \
+	  if python3 scripts/hold_correlation.py --level npa_slice --check $$check --signoff $$spoiled \
+	       --tolerance $(HOLD_CORRELATION_TOLERANCE) --eco $$ends > $$log 2>&1; then \
 	    echo "FAIL  $$case: the check passed a bad input"; status=1; \
-	  elif grep -q "^FAIL  hold-correlation npa_slice" $$log; then echo "ok    $$case refused: $$(grep -m1 '^FAIL' $$log)"; \
-	  else echo "FAIL  $$case: no failure on hold-correlation, see $$log"; status=1; fi; \
+	  elif grep -q "^FAIL  $$item npa_slice" $$log; then echo "ok    $$case refused: $$(grep -m1 '^FAIL' $$log)"; \
+	  else echo "FAIL  $$case: no failure on $$item, see $$log"; status=1; fi; \
 	done; \
 	exit $$status
 
