@@ -79,7 +79,7 @@ model-test:
 # OWN CHECK TESTS
 # Each project check is run on bad inputs that it must refuse.
 .PHONY: test
-test: model-test check-reset-xsim
+test: model-test check-reset-xsim repair-causes-test
 	sh tests/grade_bad_input.sh
 	sh tests/flow_gate_bad_input.sh
 

@@ -347,7 +347,8 @@ repair-causes:
 
 # A tree table without its cause column must be refused.
 repair-causes-test:
-	@if python3 scripts/repair_causes.py tests/cases/repair_causes/no_cause_column.tsv > $(CAUSE_WORK)_test.log 2>&1; then \
+	@mkdir -p $(LAYOUT_CHECK_WORK); \
+	if python3 scripts/repair_causes.py tests/cases/repair_causes/no_cause_column.tsv > $(CAUSE_WORK)_test.log 2>&1; then \
 	  echo "FAIL  repair_causes.py read a table without its cause column"; exit 1; fi; \
 	grep -q 'columns missing: cause_placed' $(CAUSE_WORK)_test.log || { echo "FAIL  repair_causes.py failed, but not on the column"; exit 1; }; \
 	echo "ok    tests/cases/repair_causes/no_cause_column.tsv refused: $$(cat $(CAUSE_WORK)_test.log)"
