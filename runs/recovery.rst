@@ -78,6 +78,8 @@ Trial     Change                                                 Result
 9         6, with power priced in the repairs                   setup repair at placement ended at -35.1 ps;
           (``set_opt_config -area_per_power 1``)                 after the tree it inserted 17,414 buffers;
                                                                  stopped
+10        4, with the x4 scan flip-flop barred from the repairs  routed 99,505 cells; the ECO ended at
+          (``SDFHx4``)                                           +2.3 ps setup
 ========  =====================================================  ============================================
 
 What the trials show:
@@ -94,6 +96,8 @@ What the trials show:
 - At the top the same change saved 3,043 cells, and the top ECO then read 9.6 ps of hold
   against its 12 ps margin on scan inputs of the slices whose setup left no room for a
   buffer.
+
+The runs table (runs/runs.csv) holds each trial as ``rc-1`` to ``rc-10``.
 
 Best figures: trial 4, 93,885 slice cells (an engine of about 419,000 with trial 3's top,
 against 406,000), with its power 1.9% above release 1.1's. The targets stay in

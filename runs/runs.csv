@@ -94,3 +94,15 @@ route-26,2026-12-25,npa_slice,final,380f5d4,4.8,0.0,7.0,,0,107960,,ECO extracts 
 troute-36,2026-12-25,npa_top,final,bdbc596,6.3,0.0,11.8,,0,48086,,same ECO and notch pin stubs on troute-35's placement and tree; sign-off timing (top_timing_run5); hold correlation 0.26 ps; pin access 87 pins clean
 clean-2,2026-12-25,npa_slice,final,bdbc596,4.8,0.0,7.0,,0,107960,12559.6,make signoff from an empty build/ in 10380 s; route-26 again; SIGNOFF PASS
 clean-2,2026-12-25,npa_top,final,bdbc596,6.2,0.0,11.9,,0,46768,6025.9,troute-37: whole top on route-26's views with the new ECO and pin stubs; same make signoff run; SIGNOFF OPEN on the two tool: IR rows only
+rc-1,2026-12-25,npa_slice,placement,ddc62b7,-12.5,-64.8,,,,84588,10602.8,recovery trial 1: the placer's repairs not kept (GPL_KEEP_OVERFLOW 0); cells with 6394 taps (108856 in release 1.1's build); runs/recovery.rst
+rc-2,2026-12-25,npa_slice,placement,ddc62b7,-0.8,-1.7,,,,84683,10609.0,trial 2: rc-1 with set_opt_config -spend_slack 1 from placement; cells with taps
+rc-2,2026-12-25,npa_slice,final,ddc62b7,2.8,0.0,7.0,,,93440,,trial 2 routed; the ECO ended 2.2 ps under its 5 ps setup margin
+rc-3,2026-12-25,npa_top,placement,ddc62b7,19.1,0.0,,,,44120,4935.4,trial 3: the top as rc-2 on release 1.1's slice views; cells with 13099 taps (59333 in release 1.1's build)
+rc-3,2026-12-25,npa_top,final,ddc62b7,7.5,0.0,9.6,,,43725,,trial 3 routed; the ECO ended 2.4 ps under its 12 ps hold margin
+rc-4,2026-12-25,npa_slice,final,ddc62b7,5.0,0.0,7.0,,,93885,12663.0,trial 4: rc-2 with SETUP_SLACK_MARGIN 5; 64.1 ps data transition (17 pins over 60); 121.42 mW (sign-off power check); 6025 SDFHx4
+rc-5,2026-12-25,npa_slice,final,ddc62b7,4.8,0.0,7.0,,,95591,,trial 5: rc-4 with the setup repair after the tree priced at 5% of area for 1% of period
+rc-6,2026-12-25,npa_slice,final,200505d,-4.1,,4.2,,,97555,,trial 6: rc-4 with SLEW_MARGIN 10 (first build of the release commit; stopped after the slice)
+rc-7,2026-12-25,npa_slice,final,200505d,2.5,0.0,7.0,,,92516,,trial 7: rc-6 with no buffering in setup repair after the tree; 64.3 ps data transition
+rc-8,2026-12-25,npa_slice,placement,200505d,,,,,,107158,11847.2,trial 8: only the placer's later pass kept (GPL_KEEP_OVERFLOW 0.2): +29.3% area in the pass; cells with taps; stopped
+rc-9,2026-12-25,npa_slice,placement,200505d,-35.1,-407.6,,,,,,trial 9: rc-6 with set_opt_config -area_per_power 1; the repair after the tree inserted 17414 buffers; stopped
+rc-10,2026-12-25,npa_slice,final,ddc62b7,2.3,0.0,7.0,,,99505,,trial 10: rc-4 with SDFHx4 barred from the repairs
