@@ -79,7 +79,7 @@ Trial     Change                                                 Result
           (``set_opt_config -area_per_power 1``)                 after the tree it inserted 17,414 buffers;
                                                                  stopped
 10        4, with the x4 scan flip-flop barred from the repairs  routed 99,505 cells; the ECO ended at
-          (``SDFHx4``)                                           +2.3 ps setup
+          (``SDFHx4``)                                           +2.3 ps setup; 120.22 mW
 ========  =====================================================  ============================================
 
 What the trials show:
@@ -87,7 +87,9 @@ What the trials show:
 - Without the placer's repairs the slice loses 13 to 14% of its cells, but the setup
   repair at placement sizes the flip-flops up in place of the placer's output buffers:
   trial 4 had 6,025 SDFHx4 flip-flops against release 1.1's 1,303, and the flip-flops drew
-  12.04 mW against 9.29 mW. The slice's power rose by 1.9%.
+  12.04 mW against 9.29 mW. The slice's power rose by 1.9%. With the x4 flip-flop barred
+  (trial 10) the repairs buffered again, the cells rose to 99,505, and the power stayed
+  above release 1.1's (120.22 mW).
 - The slice's port paths (70% of the period outside, hold repaired at FF) have a narrow
   window, and without the placer's repairs the ECO closed them in trial 4 but not in trial
   6, whose only change was the slew margin. That is no margin to release on.

@@ -105,4 +105,4 @@ rc-6,2026-12-25,npa_slice,final,200505d,-4.1,,4.2,,,97555,,trial 6: rc-4 with SL
 rc-7,2026-12-25,npa_slice,final,200505d,2.5,0.0,7.0,,,92516,,trial 7: rc-6 with no buffering in setup repair after the tree; 64.3 ps data transition
 rc-8,2026-12-25,npa_slice,placement,200505d,,,,,,107158,11847.2,trial 8: only the placer's later pass kept (GPL_KEEP_OVERFLOW 0.2): +29.3% area in the pass; cells with taps; stopped
 rc-9,2026-12-25,npa_slice,placement,200505d,-35.1,-407.6,,,,,,trial 9: rc-6 with set_opt_config -area_per_power 1; the repair after the tree inserted 17414 buffers; stopped
-rc-10,2026-12-25,npa_slice,final,ddc62b7,2.3,0.0,7.0,,,99505,,trial 10: rc-4 with SDFHx4 barred from the repairs
+rc-10,2026-12-25,npa_slice,final,ddc62b7,2.3,0.0,7.0,,,99505,,trial 10: rc-4 with SDFHx4 barred from the repairs; 120.22 mW (sign-off power check)
