@@ -192,7 +192,7 @@ SLICE_SIGNOFF_TIMING ?= build/signoff/npa_slice/timing
 TOP_SIGNOFF_TIMING ?= build/signoff/npa_top/timing
 HOLD_CORRELATION_WORK = $(LAYOUT_CHECK_WORK)/hold_correlation
 hold_ends = $(HOLD_CORRELATION_WORK)/$(1)_$(2).tsv
-setup_ends = $(HOLD_CORRELATION_WORK)/$(1)_$(2)_setup.tsv
+setup_ends = $(HOLD_CORRELATION_WORK)/$(1)_setup_$(2).tsv
 
 # Level, level's check command, SDC stem, sign-off timing folder, results folder,
 # the level's own typical views. The ECO repairs at SS and FF only, and TT is
