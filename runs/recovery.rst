@@ -104,3 +104,78 @@ The runs table (runs/runs.csv) holds each trial as ``rc-1`` to ``rc-10``.
 Best figures: trial 4, 93,885 slice cells (an engine of about 419,000 with trial 3's top,
 against 406,000), with its power 1.9% above release 1.1's. The targets stay in
 signoff/pending with these figures and causes.
+
+Margins and the first builds of a release commit
+------------------------------------------------
+
+With the layouts at release 1.1's settings, two smaller changes were built as a release
+candidate, each from a fresh clone with an empty build/ and ``make signoff`` at the pinned
+thread counts:
+
+- The ECO aimed 0.5 ps (the hold correlation check's tolerance) past each of its margins
+  (commit 6a9c3d8). Release 1.1's slice read +5.0 ps of setup in the ECO and +4.84 ps in
+  sign-off. Traced on ``cfg_data[29]`` to ``tap_data[29]`` with both timers' reports: the
+  port budgets count from the register clock pin nearest the mean clock arrival
+  (``at_mean_arrival``), and that pin's arrival at SS was 238.77 ps in the ECO's session
+  (``g_lane[0].u_lane.low_sum_l2[9]``, both corners loaded) and 239.00 ps in sign-off's
+  (``u_acc.g_cond[14].g_value[0].total[30]``, one corner a run). Within the ECO's session
+  the pin that each corner alone would take stands at most 0.03 ps from the pin it took, so
+  most of the 0.23 ps is the two timers' mean arrival, not the choice of pin.
+- The top's tap-store SRAM clock buffers became BUFx16f (commit 5a55080), after the first
+  build (commit 00ae459, stopped after the slice) rebuilt the top on the slice's new views
+  and ``sram_clkbuf_3``, 30.9 um from its macro's clock pin, gave that pin 42.0 ps at SS
+  in the flow's final report against the 40 ps clock limit.
+
+The clean build of commit 5a55080 (``make signoff``, 2 h 03 min, exit 1):
+
+======================================  =================================  =================================
+Figure                                  npa_slice                          npa_top
+======================================  =================================  =================================
+verdict                                 SIGNOFF OPEN, 27 passed; open:     SIGNOFF OPEN, 26 passed; open:
+                                        goals                              ir, levels, goals
+setup at SS                             +5.294 ps                          +8.125 ps
+hold at FF                              +7.328 ps                          +12.304 ps
+power at the workload                   119.17 mW                          522.48 mW
+placed cells                            107,974                            46,769
+cell area                               12,561.6 um2                       6,023.8 um2
+IR drop                                 0.322%                             2.97%, 2.98% (``tool:`` rows)
+======================================  =================================  =================================
+
+Both margins held in sign-off: the slice's setup over the ECO's 5 ps and the top's hold
+over its 12 ps. The top's ``levels`` item is open because the slice's own run is OPEN on
+its goals. But two of the project's checks failed:
+
+- Flat timing of the whole engine at SS in the functional mode: -1.1 ps at
+  ``u_slice0/smp_valid`` and -0.6 ps at ``u_slice3/smp_valid``, on the reset input's
+  max-delay path from ``core_rst_n`` through the top into each slice (release 1.1: +3.6 ps
+  flat). The top's own sign-off, which reads the slice through its timing views, passes
+  this path. The top was rebuilt on the slice's new views, and the path lost 4.7 ps
+  against release 1.1's flat figure; where along the path was not traced.
+- The setup half of the correlation check, new in commit ba74d50, found no files: its
+  file name ran into the shell's ``$mode`` variable (mended in commit 5aed97e). Its hold
+  half passed: 0.43 ps in the slice and 0.28 ps at the top, at most 0.5 ps.
+
+Every other check of ``make signoff`` passed: reset, scan shift, SLVT share (33.6% and
+13.0%), floorplan, trunk layers (98.89% and 98.14%), transitions (clock 34.1 and 31.9 ps,
+data 57.0 and 55.0 ps at SS), skew and insertion (27.2 ps, 58.6 ps, 562.6 ps), utilization
+and channels (61.72%), nets over the slices (none), the top's own IR check (1.005% on VDD
+and 1.034% on VSS with 16 um bumps every 30 um), and equivalence.
+
+On the build of commit 00ae459, whose slice DEF is byte-identical to that of the build
+above and whose slice GDS has the same geometry (KLayout's layout comparison; only the
+merge's date stamps differ), the slice's ``--release`` run took 26 min:
+``SIGNOFF FAIL npa_slice (not signed off): 28 passed; failed: goals``. Its ``record``
+check compared 18 figures with runs/signoff.csv and passed; only the two goal items
+failed, as open items do under ``--release``.
+
+On the build of 5a55080, ``make handoff-views`` with the session pairs side by side took
+4 min 23 s, and left every file that the sign-off runs read (both DEFs and GDS files, and
+the slice's abstract and three timing views) with the hash that the runs recorded. The
+top's ``--release`` run was started and stopped after 12 min, once the flat timing miss
+ruled the build out.
+
+Since the recovery's targets are missed and the margin change cost flat timing, main
+returned to release 1.1's layout settings (commit 618eb4e reverts both changes); the only
+layout input that differs from release 1.1's is the ECO's setup step, which now finds
+each end by name (commit 34c1221, a crash on a trial's layout). The slice's setup gap of
+0.16 ps and the top's hold gap of 0.07 ps therefore stand as in release 1.1.

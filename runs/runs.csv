@@ -106,3 +106,6 @@ rc-7,2026-12-25,npa_slice,final,200505d,2.5,0.0,7.0,,,92516,,trial 7: rc-6 with 
 rc-8,2026-12-25,npa_slice,placement,200505d,,,,,,107158,11847.2,trial 8: only the placer's later pass kept (GPL_KEEP_OVERFLOW 0.2): +29.3% area in the pass; cells with taps; stopped
 rc-9,2026-12-25,npa_slice,placement,200505d,-35.1,-407.6,,,,,,trial 9: rc-6 with set_opt_config -area_per_power 1; the repair after the tree inserted 17414 buffers; stopped
 rc-10,2026-12-25,npa_slice,final,ddc62b7,2.3,0.0,7.0,,,99505,,trial 10: rc-4 with SDFHx4 barred from the repairs; 120.22 mW (sign-off power check)
+release-2,2026-12-25,npa_slice,final,00ae459,5.3,0.0,7.3,,0,107974,12561.6,signoff 1.6d --release -j 4 in 26 min on the build of 00ae459 (ECO aiming 0.5 ps past its margins); SIGNOFF FAIL on the two open goal items only; record check passed
+clean-3,2026-12-25,npa_slice,final,5a55080,5.3,0.0,7.3,,0,107974,12561.6,make signoff from an empty build/ in 7358 s (exit 1); slice DEF byte-identical to release-2's; SIGNOFF OPEN on goals only; runs/recovery.rst
+clean-3,2026-12-25,npa_top,final,5a55080,8.1,0.0,12.3,,0,46769,6023.8,top rebuilt on the new slice views with BUFx16f tap-store clock buffers; SIGNOFF OPEN on ir (tool rows) levels and goals; flat timing -1.1 ps on core_rst_n to u_slice0/smp_valid; not released
