@@ -172,7 +172,20 @@ On the build of 5a55080, ``make handoff-views`` with the session pairs side by s
 4 min 23 s, and left every file that the sign-off runs read (both DEFs and GDS files, and
 the slice's abstract and three timing views) with the hash that the runs recorded. The
 top's ``--release`` run was started and stopped after 12 min, once the flat timing miss
-ruled the build out.
+ruled the build out. On the same build, at commit 5aed97e (which changes no layout
+input), ``make -k check-hold-correlation check-hold-correlation-test check-handoff
+check-handoff-test views-test check-pin-access size-report size-report-test
+handoff-reports handoff-reports-test`` passed every item:
+
+- hold correlation 0.43 ps in the slice and 0.28 ps at the top, setup correlation 0.33 ps
+  and 0.38 ps (at most 0.5 ps); the three spoiled sign-off readings were refused;
+- every hand-off view read back at both levels, the truncated SPEF refused, the abstract's
+  pins on the outline (a pin 0.1 um inside refused), and 87 pins of the top routed from a
+  test chip with no violation;
+- the size report: 107,936 and 46,735 design cells, 478,479 in the engine;
+- the hand-off GDS of each level has the hash that its sign-off run recorded (slice
+  ``d332f7fa...``, top ``7e2753b3...``, written into the excerpts and SHA256SUMS), and a
+  copy of the slice's GDS with one byte more was refused.
 
 Since the recovery's targets are missed and the margin change cost flat timing, main
 returned to release 1.1's layout settings (commit 618eb4e reverts both changes); the only
