@@ -192,3 +192,19 @@ returned to release 1.1's layout settings (commit 618eb4e reverts both changes);
 layout input that differs from release 1.1's is the ECO's setup step, which now finds
 each end by name (commit 34c1221, a crash on a trial's layout). The slice's setup gap of
 0.16 ps and the top's hold gap of 0.07 ps therefore stand as in release 1.1.
+
+Main builds release 1.1's layouts again
+---------------------------------------
+
+``make signoff`` in a fresh clone of commit 618eb4e with an empty build/, started at
+14:34 on 2026-12-25, built both layouts in about 20 min with release 1.1's figures: the
+slice 107,960 cells, the ECO at +5.0 ps setup and +7.1 ps hold; the top 46,768 cells,
++6.2 ps and +12.0 ps, clock transition 34.4 ps and data 48.1 ps at SS. Their DEFs' sha256
+are ``ae2a9c24...`` (slice) and ``c54e1470...`` (top); release 1.1's records hold no hash
+to compare them with. The slice's sign-off run ended::
+
+    SIGNOFF OPEN npa_slice (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with +4.84 ps setup, +7.03 ps hold and 119.16 mW, and its rows of runs/signoff.csv are
+byte-identical to release 1.1's. The session ended before the top's sign-off run and the
+project's checks of that build finished.
