@@ -109,3 +109,4 @@ rc-10,2026-12-25,npa_slice,final,ddc62b7,2.3,0.0,7.0,,,99505,,trial 10: rc-4 wit
 release-2,2026-12-25,npa_slice,final,00ae459,5.3,0.0,7.3,,0,107974,12561.6,signoff 1.6d --release -j 4 in 26 min on the build of 00ae459 (ECO aiming 0.5 ps past its margins); SIGNOFF FAIL on the two open goal items only; record check passed
 clean-3,2026-12-25,npa_slice,final,5a55080,5.3,0.0,7.3,,0,107974,12561.6,make signoff from an empty build/ in 7358 s (exit 1); slice DEF byte-identical to release-2's; SIGNOFF OPEN on goals only; runs/recovery.rst
 clean-3,2026-12-25,npa_top,final,5a55080,8.1,0.0,12.3,,0,46769,6023.8,top rebuilt on the new slice views with BUFx16f tap-store clock buffers; SIGNOFF OPEN on ir (tool rows) levels and goals; flat timing -1.1 ps on core_rst_n to u_slice0/smp_valid; not released
+clean-4,2026-12-25,npa_slice,final,618eb4e,4.8,0.0,7.0,,0,107960,12559.6,make signoff from an empty build/ after the revert to release 1.1 settings; SIGNOFF OPEN on goals only; sign-off rows equal release 1.1's; the top's run did not finish in the session
