@@ -9,11 +9,13 @@ FLOW_HOME ?= /opt/orfs/flow
 # stages whose inputs really changed.
 STAMPS := build/stamps
 
+# Each make writes its own temporary file, so that makes side by side (as in CI) can
+# renew the same stamp.
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) | sha256sum > $$$$new || { rm -f $$$$new; exit 1; }; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: FORCE
@@ -90,21 +92,37 @@ early:
 	signoff run signoff/npa_top.toml --early $(TOP_RESULTS)/3_place.def --out build/signoff/early_top
 
 # CONTINUOUS INTEGRATION
+# Parts that write no file of another part run beside it, each with its log in
+# build/ci, printed when the part ends: the tests and the mutants, which read only
+# the sources, beside synthesis and layout; the early sign-off runs, which read the
+# placed DEFs, beside the top's routing; the equivalence proofs beside the hand-off
+# and layout checks. Every step of the list runs as before, and CI fails if any does.
+CI_WORK = build/ci
 .PHONY: ci
 ci:
 	signoff lock
-	$(MAKE) test
-	$(MAKE) mutants
-	$(MAKE) grade synth
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) route
-	$(MAKE) handoff-views check-handoff check-handoff-test views-test check-pin-access size-report size-report-test
-	$(MAKE) flow-gate
-	$(MAKE) check-floorplan check-floorplan-test
-	$(MAKE) check-scan-shift check-vt-mix check-own-tests
-	$(MAKE) check-layout check-layout-tests
-	$(MAKE) equiv equiv-test
+	rm -rf $(CI_WORK) && mkdir -p $(CI_WORK)
+	status=0; early=; equiv=; \
+	{ $(MAKE) test && $(MAKE) mutants; } > $(CI_WORK)/function.log 2>&1 & function=$$!; \
+	if $(MAKE) grade synth place; then \
+	  $(MAKE) early > $(CI_WORK)/early.log 2>&1 & early=$$!; \
+	  $(MAKE) route || status=1; \
+	else status=1; fi; \
+	if [ $$status = 0 ]; then \
+	  $(MAKE) equiv equiv-test > $(CI_WORK)/equiv.log 2>&1 & equiv=$$!; \
+	  { $(MAKE) handoff-views check-handoff check-handoff-test views-test check-pin-access size-report size-report-test && \
+	    $(MAKE) flow-gate && \
+	    $(MAKE) check-floorplan check-floorplan-test && \
+	    $(MAKE) check-scan-shift check-vt-mix check-own-tests && \
+	    $(MAKE) check-layout check-layout-tests; } || status=1; \
+	fi; \
+	for part in function early equiv; do \
+	  pid=$${!part}; \
+	  if [ -z "$$pid" ]; then echo "FAIL  CI part $$part did not start"; status=1; continue; fi; \
+	  wait $$pid || { echo "FAIL  CI part $$part"; status=1; }; \
+	  echo "==== CI part $$part ($(CI_WORK)/$$part.log)"; cat $(CI_WORK)/$$part.log; \
+	done; \
+	exit $$status
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on each level, which
