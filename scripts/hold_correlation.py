@@ -6,6 +6,11 @@ import sys
 
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 
+# Sign-off's timing table lists what each exception covers in one field, and
+# the top's reset exception names every data pin of its flops (826,464
+# characters), over the csv module's default limit.
+csv.field_size_limit(sys.maxsize)
+
 
 KINDS = {"hold": ("min", ("hold", "output hold", "removal")),
          "setup": ("max", ("setup", "output setup", "recovery"))}
