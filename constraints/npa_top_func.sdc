@@ -79,13 +79,6 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # three flops of the clock it resets, so the pin is bounded by one core period and not checked for hold.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
-# In this mode a reset pin reaches no flop's data pin. The synchronizer's output multiplexer
-# (scan_mode ? pin : third stage, in npa_rst_sync) passes the third stage with scan_mode at 0,
-# and equivalence proves the netlist equal to that RTL. Synthesis builds the multiplexer as one
-# OA222 gate with the consensus term (pin | third stage), through which the timer still traces the
-# pin to the synchronously reset flops behind the synchronizer, in the top and in the slices; those
-# paths are false here, and the pin keeps its bound to the synchronizers' reset pins above.
-set_false_path -setup -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -data_pins]
 
 # REGISTER CROSSING
 # The register request and acknowledge cross through two-flop synchronizers, and the address,

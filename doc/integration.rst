@@ -241,10 +241,7 @@ assumes no delay outside, so a chip register that launches into the block with a
 earlier clock than the reference needs at least that much delay on its path.
 
 The reset pins have no budget. Inside the block the path from each reset pin to
-its synchronizers is held to one ``core_clk`` period, and it has no hold check. In
-the functional mode no path runs from a reset pin to a flop's data input: each
-synchronizer's test bypass then passes its third stage, and the functional SDC
-declares the timer's paths through the bypass gate false for setup.
+its synchronizers is held to one ``core_clk`` period, and it has no hold check.
 
 Tap port
 ========

@@ -50,12 +50,9 @@ proc clock_nets {block port {through_slices 0}} {
 # broke the clock slew limit, and so did the buffer's input when it was fed
 # from ahead of the leaf drivers, or from far along a leaf net. No two macros
 # share a leaf net: two buffers on one net, one of them 27 um away, put that
-# net over the clock slew limit (run troute-18). The buffer is a BUFx16f: at
-# BUFx12f, 30.9 um from the macro's clock pin, that pin reached 42.0 ps at SS
-# in the first build of release 1.2's commit.
+# net over the clock slew limit (run troute-18).
 set db [ord::get_db]
-set buffer_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set larger_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set tree {}
 foreach entry $::sram_clock_pins {
@@ -107,7 +104,7 @@ foreach entry $::sram_clock_pins {
   # sizing: at BUFx12f the leaf net of sram_clkbuf_1 reached 43.1 ps at SS
   # (run troute-18). Its driver is taken one size up.
   set driver [$best getFirstOutput]
-  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq [$leaf_master getName]} {
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq [$buffer_master getName]} {
     [$driver getInst] swapMaster $larger_master
     puts "clock tree: [[$driver getInst] getName] up to [$larger_master getName] for sram_clkbuf_$index"
   }

@@ -26,11 +26,3 @@ export ECO_SETUP_MARGIN      = 5
 export ECO_HOLD_BUFFER       = BUFx2_ASAP7_75t_SL
 export ECO_VT_SLACK          = 60
 export ECO_SLVT_SHARE        = 34.0
-# The ECO aims ECO_TIMER_GAP (ps) past each of its margins. Its reading and
-# sign-off's may differ by that much: the check of hold correlation holds the
-# worst ends to it. The two release 1.1 gaps came from there: the port
-# budgets count from the register clock pin nearest the mean clock arrival,
-# and on cfg_data[29] to tap_data[29] that pin's arrival at SS stood 0.23 ps
-# apart between the two timers (238.77 ps in the ECO, 239.00 ps in sign-off),
-# so the ECO read +5.0 ps of setup where sign-off read +4.84 ps.
-export ECO_TIMER_GAP         = 0.5

@@ -13,11 +13,3 @@ export ECO_SIGNOFF_HOLD_MARGIN = 12
 export ECO_SETUP_RESERVE     = 24
 export ECO_SETUP_MARGIN      = 5
 export ECO_HOLD_BUFFER       = BUFx2_ASAP7_75t_SL
-# The ECO aims ECO_TIMER_GAP (ps) past each of its margins. Its reading and
-# sign-off's may differ by that much: the check of hold correlation holds the
-# worst ends to it. In release 1.1 the top's hold at FF read +11.93 ps in
-# sign-off where the ECO read +12.0 ps. The slice's like gap in setup was
-# traced to the port budgets, which count from the register clock pin nearest
-# the mean clock arrival: that pin's arrival stood 0.23 ps apart between the
-# two timers (flow/slice/eco.mk); the top's gap was not traced path by path.
-export ECO_TIMER_GAP         = 0.5
