@@ -208,3 +208,112 @@ to compare them with. The slice's sign-off run ended::
 with +4.84 ps setup, +7.03 ps hold and 119.16 mW, and its rows of runs/signoff.csv are
 byte-identical to release 1.1's. The session ended before the top's sign-off run and the
 project's checks of that build finished.
+
+The top of the build of 618eb4e, on release 1.1's layouts, was judged in a later session,
+first with ``signoff run signoff/npa_top.toml --only slack`` (2 min 34 s) and ``--only power``
+(522.12 mW, of which 0.64 mW is the top's own leakage), and ``make check-hold-correlation``
+then passed at both levels: hold 0.16 ps and setup 0.18 ps in the slice, 0.14 ps and
+0.14 ps at the top (at most 0.5 ps). Then the top's release run, the first since release
+1.0, ran on that build with the checkout at commit 364e901, which changes no input of a
+layout (``signoff run signoff/npa_top.toml --release -j 10``, 34 min)::
+
+    SIGNOFF FAIL npa_top (not signed off): 27 passed; failed: ir, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+Every other bar passed, ``record`` too, which compared 20 figures with release 1.1's rows
+of runs/signoff.csv. The failed items are the two ``tool:`` IR rows (2.9683% on VDD and
+2.9756% on VSS, 20.8 mV at ``u_slice1``), ``levels`` (the slice's own run is OPEN on its
+goals) and the two goals (46,768 placed cells against 46,000; 522.12 mW against 470). It
+read +6.2 ps of setup and +11.9 ps of hold, 6,025.9 um2 of cells and 0.64 mW of the top's
+own leakage.
+
+Second margin candidate: the ECO's gap and the reset's bypass paths
+--------------------------------------------------------------------
+
+The first candidate (commit 5a55080, above) held both margins in sign-off but missed flat
+timing by 1.1 ps on ``core_rst_n`` to ``u_slice0/smp_valid``. That path was traced in its
+flat timing report: from the pin through 11 buffers to ``_18340_``, an OA222 gate, then
+across the top and into the slice to the flop's synchronous reset. The gate is the reset
+synchronizer's output multiplexer (``scan_mode ? pin : third stage``, npa_rst_sync), which
+synthesis built with the consensus term (pin | third stage). With ``scan_mode`` at 0 the
+multiplexer passes the third stage, and equivalence proves the netlist equal to that RTL,
+so the path is false in the functional mode; but the timer keeps the gate's arc from the
+pin and bounded the path by the pin's one-period ``set_max_delay``. The top's own timing
+reads the slices through their views and had passed the path with at least 9.2 ps to
+spare, so no repair of the top saw it: release 1.1's +3.6 ps flat was not held by any step.
+
+Commit 7862ea6 declared those paths false for setup in the functional SDC
+(``set_false_path -setup -from`` the reset pins ``-to [all_registers -data_pins]``), the
+pins keeping their bound to the synchronizers' reset pins, and restored both changes of the
+first candidate (5a4f2e9, 55fe3fd). On the first candidate's layouts, rebuilt only at the
+top in a copy of that build, sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks
+passed (15 exceptions covering 1,289 endpoints, against 14 and 978), and flat timing read
++14.4 ps. The rebuilt top (7 min) passed the layout checks, and sign-off's timing checks
+read +11.35 ps of setup and +12.82 ps of hold.
+
+``make signoff`` from an empty build/ in a fresh clone of 7862ea6 (started 16:37 on
+2026-12-25) took 2 h 12 min and ended with exit 2. Its slice DEF is byte-identical to the
+first candidate's (sha256 ``7bbe56b8...``), and its top DEF to the top rebuilt above and to
+the one that CI's local run built (``5e47a243...``).
+
+======================================  =================================  =================================
+Figure                                  npa_slice                          npa_top
+======================================  =================================  =================================
+verdict                                 SIGNOFF OPEN, 27 passed; open:     SIGNOFF OPEN, 26 passed; open:
+                                        goals                              ir, levels, goals
+setup at SS                             +5.294 ps (cfg_data[29])           +11.352 ps (u_slice3/scan_in[27])
+hold at FF                              +7.328 ps                          +12.816 ps
+power at the workload                   119.17 mW (leakage 2.79 mW)        522.69 mW (own leakage 0.72 mW)
+placed cells                            107,974                            48,190
+cell area                               12,561.6 um2                       6,160.8 um2
+IR drop                                 0.322%                             2.9686%, 2.9759% (``tool:`` rows)
+SLVT share, routed                      33.6%                              22.1% (release 1.1: 13.0%)
+design cells (``make size-report``)     107,936                            48,154 (engine 479,898)
+======================================  =================================  =================================
+
+Both margins held in sign-off, and every project check of ``make signoff`` passed but
+one: flat timing +13.5 ps at SS and +7.9 ps of hold at FF; four-state reset; scan shift
+(28 and 130 chains); SLVT share; floorplan; trunk layers (98.89% and 97.97%); transitions
+(clock 34.1 and 34.9 ps, data 57.0 and 57.3 ps at SS); skew 27.2 ps in a slice and 56.3 ps
+across the hierarchy, insertion 546.7 ps; utilization 61.72% and channels 9.99, 9.99 and
+11.99 um; no net over the slices; the top's own IR check (1.106% on VDD and 1.136% on VSS
+with 16 um bumps every 30 um, 0.984% and 0.981% along every M9 strap; release 1.1: 0.900%,
+0.925%, 0.736% and 0.755%, the worst now at the tap-store SRAMs' BUFx16f clock buffers); and
+equivalence at both levels. On the same build ``make handoff-views`` took 4 min 26 s, and
+``check-handoff``, its bad-SPEF case, ``views-test``, ``check-pin-access`` (87 pins, no
+violation) and the size report with its bad inputs passed in 2 min 12 s.
+
+The check that failed is the correlation between the ECO and sign-off. On the top it first
+stopped on sign-off's timing table, whose line for the new exception lists 826,464
+characters of pins (the check failed, and commit 3a17903 lets it read such a line). Read in
+full, the top's gaps were over the 0.5 ps tolerance: setup 1.77 ps at SS and hold 0.68 ps
+at FF, sign-off the lower, on the slices' ``scan_in`` pins, which the top's ``scan_in``
+ports feed in the functional mode. Their input delays count from the register clock pin
+nearest the mean arrival. Sign-off's timer took ``u_avg.wr_data[22]$_DFFE_PP_/CLK`` (late
+arrival 507.8 ps at SS), and the layout tool's session ``u_tapstore.ex_wdata[38]$_DFF_P_/CLK``
+(506.04 ps): in the layout tool's session the two pins' midway arrivals stand 0.019 and
+0.001 ps from its mean of 466.17 ps, so a difference of hundredths of a picosecond between
+the timers picks the pin, and the pins' late arrivals differ by 1.76 ps. The same mechanism
+gave the slice's 0.23 ps. Within the layout tool one corner or three loaded gave the same
+pin (13.09 ps and 13.10 ps of setup on that end). Release 1.1's top passes the same check
+at the same kind of ends: its ten worst setup ends are the slices' ``scan_in`` pins too, and
+there the two timers' readings stand 0.12 to 0.14 ps apart. Its hold gap of 0.07 ps (+11.93
+ps in sign-off against the ECO's 12 ps margin) lies on port ends as well
+(``u_smp_in.port_data[26]`` and ``[20]``, fed by the ``smp_data`` ports).
+
+So the second candidate is not released either: main returns to release 1.1's settings
+(commit 8b842b5), and the margin gaps stay open. A fix at the cause would choose the
+reference pin so that both timers agree on it, for example among the pins near the mean the
+one that both rank first by a figure that does not hang on hundredths of a picosecond; that
+changes the constraints of both levels and needs a new build, which did not fit this
+session.
+
+On the build of 7862ea6 the top's release run (``signoff run --release -j 10``, in a folder
+of its own, 36 min) ended::
+
+    SIGNOFF FAIL npa_top (not signed off): 27 passed; failed: ir, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+Its ``record`` check compared 20 figures with that build's runs/signoff.csv and passed. The
+failed items are the two ``tool:`` IR rows (2.9686% and 2.9759%), ``levels`` (the slice's
+own run is OPEN on its goals) and the two goals (48,190 cells, 522.69 mW); every other bar
+passed. The slice's release run was not repeated on this build: its DEF is byte-identical
+to the one that the release run on the build of 00ae459 judged (above).

@@ -110,3 +110,7 @@ release-2,2026-12-25,npa_slice,final,00ae459,5.3,0.0,7.3,,0,107974,12561.6,signo
 clean-3,2026-12-25,npa_slice,final,5a55080,5.3,0.0,7.3,,0,107974,12561.6,make signoff from an empty build/ in 7358 s (exit 1); slice DEF byte-identical to release-2's; SIGNOFF OPEN on goals only; runs/recovery.rst
 clean-3,2026-12-25,npa_top,final,5a55080,8.1,0.0,12.3,,0,46769,6023.8,top rebuilt on the new slice views with BUFx16f tap-store clock buffers; SIGNOFF OPEN on ir (tool rows) levels and goals; flat timing -1.1 ps on core_rst_n to u_slice0/smp_valid; not released
 clean-4,2026-12-25,npa_slice,final,618eb4e,4.8,0.0,7.0,,0,107960,12559.6,make signoff from an empty build/ after the revert to release 1.1 settings; SIGNOFF OPEN on goals only; sign-off rows equal release 1.1's; the top's run did not finish in the session
+clean-5,2026-12-25,npa_slice,final,7862ea6,5.3,0.0,7.3,,0,107974,12561.6,make signoff from an empty build/ in 7899 s (exit 2 on the top's correlation check); slice DEF byte-identical to clean-3's; SIGNOFF OPEN on goals only; runs/recovery.rst
+clean-5,2026-12-25,npa_top,final,7862ea6,11.4,0.0,12.8,,0,48190,6160.8,second margin candidate: clean-3's settings and the functional reset bypass paths false; SIGNOFF OPEN on ir (tool rows) levels and goals; flat timing +13.5 ps; correlation 1.77 ps setup and 0.68 ps hold on port ends; not released
+release-3,2026-12-25,npa_top,final,7862ea6,11.4,0.0,12.8,,0,48190,6160.8,signoff 1.6d --release -j 10 on clean-5 in 36 min; SIGNOFF FAIL on ir (tool rows) levels and goals only; record check passed
+release-4,2026-12-25,npa_top,final,364e901,6.2,0.0,11.9,,0,46768,6025.9,signoff 1.6d --release -j 10 on clean-4 (release 1.1's layouts) in 34 min; SIGNOFF FAIL on ir (tool rows) levels and goals only; record check passed against release 1.1's rows
