@@ -238,8 +238,9 @@ synthesis built with the consensus term (pin | third stage). With ``scan_mode`` 
 multiplexer passes the third stage, and equivalence proves the netlist equal to that RTL,
 so the path is false in the functional mode; but the timer keeps the gate's arc from the
 pin and bounded the path by the pin's one-period ``set_max_delay``. The top's own timing
-reads the slices through their views and had passed the path with at least 9.2 ps to
-spare, so no repair of the top saw it: release 1.1's +3.6 ps flat was not held by any step.
+reads the slices through their views: its sign-off passed every path with at least 8.1 ps,
+so it read this one at least 9.2 ps better than flat timing, and no repair of the top saw
+it. Release 1.1's +3.6 ps flat was not held by any step.
 
 Commit 7862ea6 declared those paths false for setup in the functional SDC
 (``set_false_path -setup -from`` the reset pins ``-to [all_registers -data_pins]``), the
