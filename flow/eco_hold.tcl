@@ -58,7 +58,7 @@ eco_slacks "[expr {$round eq "" ? "" : "round $round, "}]routed"
 # An end is taken once, at the worst of the corners, and only if its setup
 # slack at every corner exceeds ECO_SETUP_RESERVE (ps), what a buffer costs
 # there with room to spare.
-set margin $::env(ECO_HOLD_MARGIN)
+set margin [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_TIMER_GAP)}]
 set reserve $::env(ECO_SETUP_RESERVE)
 set ends [dict create]
 foreach corner $::env(CORNERS) {
