@@ -318,3 +318,109 @@ failed items are the two ``tool:`` IR rows (2.9686% and 2.9759%), ``levels`` (th
 own run is OPEN on its goals) and the two goals (48,190 cells, 522.69 mW); every other bar
 passed. The slice's release run was not repeated on this build: its DEF is byte-identical
 to the one that the release run on the build of 00ae459 judged (above).
+
+Third margin candidate: one reference register, one mode a corner
+------------------------------------------------------------------
+
+The second candidate showed that the ECO and sign-off chose different reference registers
+for the port budgets. There were two causes. The kit's helper names the register nearest
+the mean arrival, and on the slice 2,709 registers stand within 1 ps of the mean at SS, so
+hundredths of a picosecond between the two timers decide the choice. And sign-off times
+each corner in a session of its own, while the ECO times both corners in one mode, where a
+port delay has one reference register for both corners.
+
+Commit 202e603 changes both. ``constraints/port_reference.tcl`` takes, of the registers
+whose midway arrival lies within 1 ps of the mean at the corner, the one whose name sorts
+first. Setup counts from the slowest corner of the session and hold from the fastest, and
+each session prints how far the nearest register stands from the band's edge. The ECO and
+the correlation check time each corner in a mode of its own (``eco_corner_modes`` in
+``flow/eco_extract.tcl``), so each mode counts from the register that sign-off's session of
+that corner chooses. The commit also carries the second candidate's false path for the
+reset pins in the functional mode.
+
+We first judged the change on release 1.1's layouts (the build of 618eb4e), with the new
+SDCs and no new layout:
+
+======================================================  ====================================
+Run                                                     Result
+======================================================  ====================================
+slice, sign-off ``--only`` sdc, clocks, slack,          all passed in 9 min 40 s; setup
+constrained, exceptions                                 +7.206 ps, hold +6.985 ps
+top, the same checks                                    slack, clocks, sdc, constrained
+                                                        passed (setup +5.984 ps, hold
+                                                        +12.074 ps); exceptions failed on
+                                                        a line number, because a comment
+                                                        was added to the SDC during the run
+slice correlation, both corners in one mode             setup 0.03 ps; hold failed, 0.66 ps
+                                                        at SS on port ends
+slice correlation, one mode a corner                    hold 0.07 ps, setup 0.03 ps
+top correlation, one mode a corner                      hold 0.03 ps, setup 0.03 ps
+top, sign-off ``--only ir``                             2.9683% and 2.9756%, as before
+======================================================  ====================================
+
+Sign-off's sessions chose the same registers as the layout tool at SS and FF in both
+levels (for example ``beat[0]`` and ``bias_l1[11]`` in the slice). The registers' offsets
+from the mean differ between the two timers by up to 0.05 ps, which is what the band's
+edge has to stand clear of.
+
+``make signoff`` from an empty build/ in a fresh clone of 202e603 (started 21:09 on
+2026-12-25) routed both levels in 13 min. The slice ended SIGNOFF OPEN on its goals alone, with setup +5.321
+ps and hold +6.985 ps on ``smp_data[18]``, under the ECO's 7 ps hold margin, 107,799 placed
+cells and 119.55 mW. The top's run passed every check but the ``tool:`` IR rows (2.9779%
+and 2.9851%) before its DRC, with setup +5.068 ps and hold +12.004 ps, and its sessions
+chose the layout tool's registers at SS and FF (``cfg_cond[11]``, 0.981 ps from the mean
+in the layout tool and 0.930 ps in sign-off, and ``busy_land[0]``). The run was stopped
+there for the next candidate.
+
+What is left between the timers once they count from the same register is their own
+difference, up to 0.07 ps on the worst ends. Commit 04a94cb makes the ECO aim 0.1 ps past
+each margin (``ECO_TIMER_GAP``).
+
+``make signoff`` in a fresh clone of 04a94cb, from an empty build/ (the layout built by
+``make grade synth place route`` from 22:04 to 22:17, then ``make signoff`` from 22:31, 1 h
+49 min, exit 2):
+
+======================================  =================================  =================================
+Figure                                  npa_slice                          npa_top
+======================================  =================================  =================================
+verdict                                 SIGNOFF OPEN, 27 passed; open:     SIGNOFF OPEN, 26 passed; open:
+                                        goals                              ir, levels, goals
+setup at SS                             +5.321 ps                          +5.226 ps
+                                                                           (``u_sd_in.port_data[98]``)
+hold at FF                              +7.170 ps                          +12.092 ps
+power at the workload                   119.54 mW (leakage 2.82 mW)        524.13 mW (own leakage 0.67 mW)
+placed cells                            107,804                            46,592
+cell area                               12,648.6 um2                       6,062.3 um2
+IR drop                                 0.323%                             2.9779%, 2.9850% (``tool:`` rows)
+SLVT share, routed                      34.0%                              15.8%
+design cells (``make size-report``)     107,766                            46,558 (engine 477,622)
+======================================  =================================  =================================
+
+Every margin held in sign-off: the slice's setup and hold over the ECO's 5 and 7 ps, the
+top's hold over its 12 ps. The correlation check read its largest gaps at 0.06 ps (hold)
+and 0.05 ps (setup) in the slice and 0.02 ps and 0.10 ps at the top, against 0.16 and 0.18
+ps, and 0.14 and 0.14 ps, in release 1.1. Sign-off's sessions chose the ECO's registers
+(``bias_l1[10]`` at SS and ``beat[0]`` at FF in the slice, ``busy_land[3]`` and
+``busy_land[0]`` at the top). The nearest to the band's edge stood 0.090 ps from it
+(``beat[1]``, the slice at TT). With the reset paths declared false, the engine's flat
+timing read +5.2 ps of setup at SS and +7.2 ps of hold at FF.
+
+One project check failed: the slice's routed utilization, 62.0008% of the core in cells,
+taps and SRAMs against at most 62%. The cells take 12,648.6 um2, 89 um2 more than in
+release 1.1 (61.71%), and 0.25 um2 over the limit. The layouts of 1.1 and 04a94cb are the
+same up to the clock tree; the repair after the tree, which reads the port budgets, then
+took another course (2,445 buffers in its first setup pass against 3,552, and a second
+pass that resized 84,639 instances), and the design area after global routing stood at
+19,148 um2 against 19,051 um2. The earlier build of 202e603 had 12,649.3 um2 of cells, so
+the ECO's 0.1 ps did not cause it. No step of the flow takes area back after routing, so
+the candidate is not released.
+
+Every other check of ``make signoff`` passed: four-state reset; scan shift; SLVT share;
+floorplan (28 and 130 chains); trunk layers (98.91% and 98.24%); transitions (clock 34.2
+and 33.4 ps, data 58.6 and 50.4 ps at SS); skew 13.8 ps in a slice and 44.5 ps across the
+hierarchy, insertion 534.9 ps; channels 9.99, 9.99 and 11.99 um; no net over the slices;
+the top's own IR check (1.011% on VDD and 1.003% on VSS with 16 um bumps every 30 um, at
+the tap-store SRAMs' clock buffer ``sram_clkbuf_3``); the correlation check and its spoiled
+readings; equivalence at both levels. ``make handoff-views`` took 4 min 11 s, and
+``check-handoff``, its bad-SPEF case, ``views-test``, ``check-pin-access`` and the size
+report with its bad inputs passed in 2 min 12 s.

@@ -114,3 +114,7 @@ clean-5,2026-12-25,npa_slice,final,7862ea6,5.3,0.0,7.3,,0,107974,12561.6,make si
 clean-5,2026-12-25,npa_top,final,7862ea6,11.4,0.0,12.8,,0,48190,6160.8,second margin candidate: clean-3's settings and the functional reset bypass paths false; SIGNOFF OPEN on ir (tool rows) levels and goals; flat timing +13.5 ps; correlation 1.77 ps setup and 0.68 ps hold on port ends; not released
 release-3,2026-12-25,npa_top,final,7862ea6,11.4,0.0,12.8,,0,48190,6160.8,signoff 1.6d --release -j 10 on clean-5 in 36 min; SIGNOFF FAIL on ir (tool rows) levels and goals only; record check passed
 release-4,2026-12-25,npa_top,final,364e901,6.2,0.0,11.9,,0,46768,6025.9,signoff 1.6d --release -j 10 on clean-4 (release 1.1's layouts) in 34 min; SIGNOFF FAIL on ir (tool rows) levels and goals only; record check passed against release 1.1's rows
+clean-6,2026-12-25,npa_slice,final,202e603,5.3,0.0,7.0,,0,107799,12649.3,third margin candidate: port budgets from the first-named register within 1 ps of the mean and the ECO one mode a corner; SIGNOFF OPEN on goals only; hold 6.985 ps under the ECO's 7 ps; runs/recovery.rst
+clean-6,2026-12-25,npa_top,final,202e603,5.1,0.0,12.0,,,,,sign-off stopped before its drc for clean-7; every other check passed but the ir tool rows (2.9779% and 2.9851%)
+clean-7,2026-12-25,npa_slice,final,04a94cb,5.3,0.0,7.2,,0,107804,12648.6,clean-6 with the ECO aiming 0.1 ps past its margins; SIGNOFF OPEN on goals only; correlation 0.06 and 0.05 ps; utilization 62.0008% over 62% (project check failed); not released
+clean-7,2026-12-25,npa_top,final,04a94cb,5.2,0.0,12.1,,0,46592,6062.3,SIGNOFF OPEN on ir (tool rows) levels and goals; correlation 0.02 and 0.10 ps; flat timing +5.2 ps; 524.13 mW; not released
