@@ -424,3 +424,26 @@ the tap-store SRAMs' clock buffer ``sram_clkbuf_3``); the correlation check and 
 readings; equivalence at both levels. ``make handoff-views`` took 4 min 11 s, and
 ``check-handoff``, its bad-SPEF case, ``views-test``, ``check-pin-access`` and the size
 report with its bad inputs passed in 2 min 12 s.
+
+On the candidate's routed slice, in a session that reads it as the ECO does, the layout
+tool's power recovery (``repair_timing -recover_power 100``, with and without the ECO's
+margins) changed the wiring of 142 and 769 nets and left the cell area at 12,648.6 um2, so
+it takes back no area here. A next attempt can bound the repair after the tree instead
+(its ``-max_utilization`` option), or size cells down after routing by script.
+
+Both levels' release runs ran on the candidate's build (``signoff run --release -j 8``, each
+in a folder of its own). The top's took 42 min and ended::
+
+    SIGNOFF FAIL npa_top (not signed off): 27 passed; failed: ir, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+with ``record`` passing against the build's own 20 figures, and only the two ``tool:`` IR
+rows (2.9779% and 2.9850%), ``levels`` (the slice's run is OPEN on its goals) and the two
+goals (46,592 cells, 524.13 mW) failing.
+
+The slice's took 18 min and ended::
+
+    SIGNOFF FAIL npa_slice (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` passing (18 figures) and only the two goals failing (107,804 cells,
+119.54 mW). Sign-off itself has no utilization bar, so the slice's miss shows in the
+project's check alone.

@@ -118,3 +118,5 @@ clean-6,2026-12-25,npa_slice,final,202e603,5.3,0.0,7.0,,0,107799,12649.3,third m
 clean-6,2026-12-25,npa_top,final,202e603,5.1,0.0,12.0,,,,,sign-off stopped before its drc for clean-7; every other check passed but the ir tool rows (2.9779% and 2.9851%)
 clean-7,2026-12-25,npa_slice,final,04a94cb,5.3,0.0,7.2,,0,107804,12648.6,clean-6 with the ECO aiming 0.1 ps past its margins; SIGNOFF OPEN on goals only; correlation 0.06 and 0.05 ps; utilization 62.0008% over 62% (project check failed); not released
 clean-7,2026-12-25,npa_top,final,04a94cb,5.2,0.0,12.1,,0,46592,6062.3,SIGNOFF OPEN on ir (tool rows) levels and goals; correlation 0.02 and 0.10 ps; flat timing +5.2 ps; 524.13 mW; not released
+release-5,2026-12-26,npa_top,final,04a94cb,5.2,0.0,12.1,,0,46592,6062.3,signoff 1.6d --release -j 8 on clean-7 in 42 min; SIGNOFF FAIL on ir (tool rows) levels and goals only; record check passed
+release-6,2026-12-26,npa_slice,final,04a94cb,5.3,0.0,7.2,,0,107804,12648.6,signoff 1.6d --release -j 8 on clean-7 in 18 min; SIGNOFF FAIL on goals only; record check passed; the project's utilization check failed (62.0008%)
