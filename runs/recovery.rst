@@ -445,5 +445,5 @@ The slice's took 18 min and ended::
     SIGNOFF FAIL npa_slice (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 with ``record`` passing (18 figures) and only the two goals failing (107,804 cells,
-119.54 mW). Sign-off itself has no utilization bar, so the slice's miss shows in the
-project's check alone.
+119.54 mW). Sign-off reports the utilization as a figure (62.0008%), and none of its checks
+failed on it, so the slice's miss shows in the project's check alone.
