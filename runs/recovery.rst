@@ -447,3 +447,9 @@ The slice's took 18 min and ended::
 with ``record`` passing (18 figures) and only the two goals failing (107,804 cells,
 119.54 mW). Sign-off reports the utilization as a figure (62.0008%), and none of its checks
 failed on it, so the slice's miss shows in the project's check alone.
+
+A weakness of the reference rule stays: the two timers place a register's offset from the
+mean 0.02 to 0.05 ps apart, so where a register stands that close to the band's edge they
+can still choose different registers. In these builds the nearest stood 0.090 ps from the
+edge in sign-off (0.019 ps in the layout tool on the top of 202e603, where both still chose
+``cfg_cond[11]``). Each session prints that distance.
