@@ -49,8 +49,8 @@ include tools/equiv.mk
 include scripts/layout_checks.mk
 
 # SYNTHESIS INPUTS
-$(eval $(call content_stamp,synth-npa_slice,$(RTL_FILES) tools/synth.tcl constraints/npa_slice_func.sdc))
-$(eval $(call content_stamp,synth-npa_top,$(RTL_FILES) tools/synth.tcl constraints/npa_top_func.sdc))
+$(eval $(call content_stamp,synth-npa_slice,$(RTL_FILES) tools/synth.tcl constraints/npa_slice_func.sdc constraints/port_reference.tcl))
+$(eval $(call content_stamp,synth-npa_top,$(RTL_FILES) tools/synth.tcl constraints/npa_top_func.sdc constraints/port_reference.tcl))
 
 .PHONY: synth place route flow-gate
 synth: synth-slice synth-top

@@ -29,9 +29,13 @@ set_max_transition 60 [current_design]
 # SLICE BOUNDARY
 # In shift every port takes half the period outside, as at the top.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+# Each budget counts from the register that port_reference.tcl, beside this file, names at the
+# corner: setup from the slowest corner timed, hold from the fastest.
+source [file join [file dirname [info script]] port_reference.tcl]
+set core_setup [port_reference core_clk max]
+set core_hold [port_reference core_clk min]
 set boundary_inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max [expr {0.50 * $core_period}] $boundary_inputs
-set_input_delay {*}$outside -min 0 $boundary_inputs
-set_output_delay {*}$outside -max [expr {0.50 * $core_period}] [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_input_delay {*}$core_setup -max [expr {0.50 * $core_period}] $boundary_inputs
+set_input_delay {*}$core_hold -min 0 $boundary_inputs
+set_output_delay {*}$core_setup -max [expr {0.50 * $core_period}] [all_outputs]
+set_output_delay {*}$core_hold -min 0 [all_outputs]

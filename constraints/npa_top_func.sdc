@@ -34,51 +34,63 @@ set_load 5 [all_outputs]
 set_max_transition 60 [current_design]
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set reg_outside [at_mean_arrival reg_clk]
+# Each budget counts from the register that port_reference.tcl, beside this file, names at the
+# corner: setup from the slowest corner timed, hold from the fastest.
+source [file join [file dirname [info script]] port_reference.tcl]
+set core_setup [port_reference core_clk max]
+set core_hold [port_reference core_clk min]
+set reg_setup [port_reference reg_clk max]
+set reg_hold [port_reference reg_clk min]
 
 # SAMPLE PORT
 set smp_budget [expr {0.50 * $core_period}]
-set_input_delay {*}$core_outside -max $smp_budget [get_ports {smp_valid smp_data[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {smp_valid smp_data[*]}]
-set_output_delay {*}$core_outside -max $smp_budget [get_ports smp_ready]
-set_output_delay {*}$core_outside -min 0 [get_ports smp_ready]
+set_input_delay {*}$core_setup -max $smp_budget [get_ports {smp_valid smp_data[*]}]
+set_input_delay {*}$core_hold -min 0 [get_ports {smp_valid smp_data[*]}]
+set_output_delay {*}$core_setup -max $smp_budget [get_ports smp_ready]
+set_output_delay {*}$core_hold -min 0 [get_ports smp_ready]
 
 # SOFT-DECISION PORT
 set sd_budget [expr {0.40 * $core_period}]
-set_input_delay {*}$core_outside -max $sd_budget [get_ports {sd_valid sd_data[*] sd_index[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {sd_valid sd_data[*] sd_index[*]}]
-set_output_delay {*}$core_outside -max $sd_budget [get_ports sd_ready]
-set_output_delay {*}$core_outside -min 0 [get_ports sd_ready]
+set_input_delay {*}$core_setup -max $sd_budget [get_ports {sd_valid sd_data[*] sd_index[*]}]
+set_input_delay {*}$core_hold -min 0 [get_ports {sd_valid sd_data[*] sd_index[*]}]
+set_output_delay {*}$core_setup -max $sd_budget [get_ports sd_ready]
+set_output_delay {*}$core_hold -min 0 [get_ports sd_ready]
 
 # TAP PORT
 set tap_budget [expr {0.35 * $core_period}]
 set tap_outputs [get_ports {tap_ready tap_rvalid tap_rdata[*] tap_done tap_done_set[*] tap_pass}]
-set_input_delay {*}$core_outside -max $tap_budget [get_ports {tap_rd tap_addr[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {tap_rd tap_addr[*]}]
-set_output_delay {*}$core_outside -max $tap_budget $tap_outputs
-set_output_delay {*}$core_outside -min 0 $tap_outputs
+set_input_delay {*}$core_setup -max $tap_budget [get_ports {tap_rd tap_addr[*]}]
+set_input_delay {*}$core_hold -min 0 [get_ports {tap_rd tap_addr[*]}]
+set_output_delay {*}$core_setup -max $tap_budget $tap_outputs
+set_output_delay {*}$core_hold -min 0 $tap_outputs
 
 # REGISTER PORT
 set reg_budget [expr {0.50 * $reg_period}]
 set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$reg_outside -max $reg_budget $reg_inputs
-set_input_delay {*}$reg_outside -min 0 $reg_inputs
-set_output_delay {*}$reg_outside -max $reg_budget [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$reg_setup -max $reg_budget $reg_inputs
+set_input_delay {*}$reg_hold -min 0 $reg_inputs
+set_output_delay {*}$reg_setup -max $reg_budget [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_hold -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # SCAN PORTS
 set scan_budget [expr {0.50 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core_setup -max $scan_budget [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$core_hold -min 0 [get_ports {scan_en scan_mode scan_in[*]}]
+set_output_delay {*}$core_setup -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core_hold -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
 # Both reset pins are asynchronous. Each asserts its synchronizers at once and is released by
 # three flops of the clock it resets, so the pin is bounded by one core period and not checked for hold.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# In this mode a reset pin reaches no flop's data pin. The synchronizer's output multiplexer
+# (scan_mode ? pin : third stage, in npa_rst_sync) passes the third stage with scan_mode at 0,
+# and equivalence proves the netlist equal to that RTL. Synthesis builds the multiplexer as one
+# OA222 gate with the consensus term (pin | third stage), through which the timer still traces the
+# pin to the synchronously reset flops behind the synchronizer, in the top and in the slices; those
+# paths are false here, and the pin keeps its bound to the synchronizers' reset pins above.
+set_false_path -setup -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -data_pins]
 
 # REGISTER CROSSING
 # The register request and acknowledge cross through two-flop synchronizers, and the address,

@@ -37,8 +37,13 @@ set_max_transition 60 [current_design]
 # In shift every port takes half the period outside. Register-port pins and the register reset
 # belong to reg_clk, all others to core_clk.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set reg_outside [at_mean_arrival reg_clk]
+# Each budget counts from the register that port_reference.tcl, beside this file, names at the
+# corner: setup from the slowest corner timed, hold from the fastest.
+source [file join [file dirname [info script]] port_reference.tcl]
+set core_setup [port_reference core_clk max]
+set core_hold [port_reference core_clk min]
+set reg_setup [port_reference reg_clk max]
+set reg_hold [port_reference reg_clk min]
 set budget [expr {0.50 * $core_period}]
 
 set reg_inputs [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
@@ -46,14 +51,14 @@ set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
 set core_inputs [get_ports {core_rst_n smp_valid smp_data[*] sd_valid sd_data[*] sd_index[*] tap_rd tap_addr[*] scan_en scan_mode scan_in[*]}]
 set core_outputs [get_ports {smp_ready sd_ready tap_ready tap_rvalid tap_rdata[*] tap_done tap_done_set[*] tap_pass scan_out[*]}]
 
-set_input_delay {*}$core_outside -max $budget $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max $budget $core_outputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
-set_input_delay {*}$reg_outside -max $budget $reg_inputs
-set_input_delay {*}$reg_outside -min 0 $reg_inputs
-set_output_delay {*}$reg_outside -max $budget $reg_outputs
-set_output_delay {*}$reg_outside -min 0 $reg_outputs
+set_input_delay {*}$core_setup -max $budget $core_inputs
+set_input_delay {*}$core_hold -min 0 $core_inputs
+set_output_delay {*}$core_setup -max $budget $core_outputs
+set_output_delay {*}$core_hold -min 0 $core_outputs
+set_input_delay {*}$reg_setup -max $budget $reg_inputs
+set_input_delay {*}$reg_hold -min 0 $reg_inputs
+set_output_delay {*}$reg_setup -max $budget $reg_outputs
+set_output_delay {*}$reg_hold -min 0 $reg_outputs
 
 # REGISTER CROSSING
 # The register request and acknowledge cross through two-flop synchronizers, and the address,

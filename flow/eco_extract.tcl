@@ -39,3 +39,36 @@ proc eco_read_spef {name} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
 }
+
+# ONE MODE A CORNER
+# Sign-off times each corner in a session of its own, and the SDC's port
+# budgets count there from a register chosen at that corner
+# (constraints/port_reference.tcl). With both corners in one mode, a port
+# delay has one reference register for both, and the session read the ends of
+# the corner that the register was not chosen at up to 0.66 ps off sign-off.
+# So each corner gets a mode of its own, which reads the constraints with
+# only its own corner timed. The first new mode takes over the session's
+# default one, whose constraints are dropped; its scenes stay, with no clock,
+# and the new scenes take their names.
+proc eco_corner_modes {} {
+  if {[info exists ::eco_corner_modes]} {
+    return
+  }
+  set_mode eco_unused
+  foreach corner $::env(CORNERS) {
+    set_mode $corner
+    define_scene $corner -mode $corner -liberty $::env([string toupper $corner]_LIB_FILES)
+  }
+  set ::eco_corner_modes 1
+}
+
+proc eco_read_sdc {files} {
+  eco_corner_modes
+  foreach corner $::env(CORNERS) {
+    foreach sdc $files {
+      read_sdc -mode $corner $sdc
+    }
+    set_mode $corner
+    set_propagated_clock [all_clocks]
+  }
+}

@@ -47,13 +47,10 @@ proc eco_slacks {when} {
 # The wires come first: the SDC places its port budgets at the mean clock
 # arrival, which moves by a few ps once the wires are known.
 define_process_corner -ext_model_index 0 X
-set_propagated_clock [all_clocks]
+eco_corner_modes
 eco_extract 5_2_route_eco${round}_before
 set ::clock_tree_built 1
-foreach sdc $::env(FLOW_SDC_FILES) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
+eco_read_sdc $::env(FLOW_SDC_FILES)
 eco_read_spef 5_2_route_eco${round}_before
 eco_slacks "[expr {$round eq "" ? "" : "round $round, "}]routed"
 
@@ -61,7 +58,7 @@ eco_slacks "[expr {$round eq "" ? "" : "round $round, "}]routed"
 # An end is taken once, at the worst of the corners, and only if its setup
 # slack at every corner exceeds ECO_SETUP_RESERVE (ps), what a buffer costs
 # there with room to spare.
-set margin $::env(ECO_HOLD_MARGIN)
+set margin [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_TIMER_GAP)}]
 set reserve $::env(ECO_SETUP_RESERVE)
 set ends [dict create]
 foreach corner $::env(CORNERS) {
@@ -86,11 +83,12 @@ eco_say "[dict size $ends] ends below $margin ps of hold slack"
 # that it launches keep the hold margin, or the hold slack they had. It is then
 # left alone by the Vt recovery.
 proc launched_hold {cell} {
-  set paths [find_timing_paths -from $cell -path_delay min -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return 1e9
+  # One path for each corner's mode: the least of them.
+  set worst 1e9
+  foreach path [find_timing_paths -from $cell -path_delay min -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
   }
-  return [get_property [lindex $paths 0] slack]
+  return $worst
 }
 
 set ::eco_fast_captures [expr {[info exists ::eco_fast_captures] ? $::eco_fast_captures : [dict create]}]

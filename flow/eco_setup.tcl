@@ -9,8 +9,8 @@
 # positive. The capture flop is offered its SLVT twin first.
 set eco_report [open $::env(REPORTS_DIR)/5_2_route_eco.rpt a]
 set db [ord::get_db]
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_TIMER_GAP)}]
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_TIMER_GAP)}]
 
 proc end_slacks {pin} {
   set slacks {}
@@ -42,7 +42,7 @@ foreach corner $::env(CORNERS) {
 eco_say "setup: [dict size $ends] ends below $setup_margin ps of setup slack"
 
 proc score {slacks} {
-  return [expr {min([worst_of $slacks 0], min([worst_of $slacks 1], $::env(ECO_HOLD_MARGIN)))}]
+  return [expr {min([worst_of $slacks 0], min([worst_of $slacks 1], $::env(ECO_HOLD_MARGIN) + $::env(ECO_TIMER_GAP)))}]
 }
 
 set kept 0

@@ -15,11 +15,12 @@
 set eco_report [open $::env(REPORTS_DIR)/5_2_route_eco.rpt a]
 set db [ord::get_db]
 set block [ord::get_db_block]
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_TIMER_GAP)}]
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_TIMER_GAP)}]
 
 proc size_score {slacks} {
-  return [expr {min([worst_of $slacks 0] - $::env(ECO_SETUP_MARGIN), [worst_of $slacks 1] - $::env(ECO_HOLD_MARGIN))}]
+  return [expr {min([worst_of $slacks 0] - $::env(ECO_SETUP_MARGIN) - $::env(ECO_TIMER_GAP),
+                    [worst_of $slacks 1] - $::env(ECO_HOLD_MARGIN) - $::env(ECO_TIMER_GAP))}]
 }
 
 proc dont_use {name} {

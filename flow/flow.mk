@@ -9,6 +9,9 @@ SLICE_NETLIST  ?= build/synth/npa_slice/netlist.v
 TOP_NETLIST    ?= build/synth/npa_top/netlist.v
 SLICE_SDC      ?= constraints/npa_slice_func.sdc
 TOP_SDC        ?= constraints/npa_top_func.sdc
+# The SDCs source this file from their own folder, so a copy of an SDC takes
+# it along.
+PORT_REFERENCE  = constraints/port_reference.tcl
 
 # DFFHQx4 has no scan twin, and the platform's own list is replaced here.
 FLOW_DONT_USE  ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
@@ -42,9 +45,9 @@ keep_gds = $$([ $(1)/6_1_merged.gds -nt $(1)/6_final.def ] && echo -o $(1)/6_1_m
 # The settings files and SDCs are tracked by content, so that a fresh checkout
 # over a kept build/ redoes nothing whose inputs are unchanged.
 $(eval $(call content_stamp,flow-slice-config,flow/slice/config.mk))
-$(eval $(call content_stamp,flow-slice-sdc,$(SLICE_SDC)))
+$(eval $(call content_stamp,flow-slice-sdc,$(SLICE_SDC) $(PORT_REFERENCE)))
 $(eval $(call content_stamp,flow-top-config,flow/top/config.mk))
-$(eval $(call content_stamp,flow-top-sdc,$(TOP_SDC) flow/top_scan_mode_free.sdc))
+$(eval $(call content_stamp,flow-top-sdc,$(TOP_SDC) flow/top_scan_mode_free.sdc $(PORT_REFERENCE)))
 
 # NETLIST HAND-OVER
 # A new netlist, SDC or settings file restarts the level from its first
@@ -61,6 +64,7 @@ $(SLICE_RESULTS)/1_2_yosys.sdc: $(STAMPS)/flow-slice-sdc.sha
 	mkdir -p $(@D)
 	rm -f $(SLICE_RESULTS)/1_synth.odb
 	grep -v 'set_case_analysis .*scan_en' $(SLICE_SDC) > $@
+	cp $(PORT_REFERENCE) $(@D)/
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(STAMPS)/flow-top-config.sha
 	mkdir -p $(@D)
@@ -74,6 +78,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(STAMPS)/flow-top-sdc.sha
 	rm -f $(TOP_RESULTS)/1_synth.odb
 	grep -v 'set_case_analysis .*scan_\(en\|mode\)' $(TOP_SDC) > $@
 	cat flow/top_scan_mode_free.sdc >> $@
+	cp $(PORT_REFERENCE) $(@D)/
 
 # UNTRACKED HOOKS
 # The stock flow does not track these hook scripts. Each hook's content hash
@@ -172,6 +177,7 @@ picture-slice-routed:
 views-slice: route-slice
 	mkdir -p $(SLICE_VIEWS)/new
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/new/npa_slice_views.sdc
+	cp $(PORT_REFERENCE) $(SLICE_VIEWS)/new/
 	for corner in slow typical fast; do \
 	  $(SLICE_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_SDC=$(SLICE_VIEWS)/new/npa_slice_views.sdc VIEW_DIR=$(SLICE_VIEWS)/new \
@@ -206,6 +212,7 @@ route-top: place-top
 views-top: route-top
 	mkdir -p $(TOP_VIEWS)
 	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/npa_top_views.sdc
+	cp $(PORT_REFERENCE) $(TOP_VIEWS)/
 	for corner in slow typical fast; do \
 	  $(TOP_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_SDC=$(TOP_VIEWS)/npa_top_views.sdc VIEW_DIR=$(TOP_VIEWS) \

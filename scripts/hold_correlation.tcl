@@ -3,8 +3,8 @@ set out_file $::env(CHECK_OUT)
 
 # READ
 # The session reads the routed layout as the ECO after routing reads it:
-# both corners loaded, the wires extracted by the ECO's own procedure, then
-# the mode's constraints with the tree built.
+# each corner in a mode of its own, the wires extracted by the ECO's own
+# procedure, then the mode's constraints with the tree built.
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -16,10 +16,10 @@ source $::env(FLOW_SCRIPTS)/eco_extract.tcl
 file mkdir $::env(CHECK_WORK)
 set ::env(RESULTS_DIR) $::env(CHECK_WORK)
 define_process_corner -ext_model_index 0 X
+eco_corner_modes
 eco_extract hold_correlation_$mode
 set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
+eco_read_sdc [list $::env(CHECK_SDC)]
 eco_read_spef hold_correlation_$mode
 
 # HOLD ENDS

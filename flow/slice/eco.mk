@@ -26,3 +26,9 @@ export ECO_SETUP_MARGIN      = 5
 export ECO_HOLD_BUFFER       = BUFx2_ASAP7_75t_SL
 export ECO_VT_SLACK          = 60
 export ECO_SLVT_SHARE        = 34.0
+# The ECO aims ECO_TIMER_GAP (ps) past each of its margins, for what its timer
+# and sign-off's still differ by once both count the port budgets from the
+# same register: up to 0.07 ps on the worst ends of release 1.1's layouts. In
+# the first build of that change sign-off read smp_data[18] at +6.985 ps of
+# hold, under the ECO's 7 ps margin.
+export ECO_TIMER_GAP         = 0.1

@@ -13,3 +13,7 @@ export ECO_SIGNOFF_HOLD_MARGIN = 12
 export ECO_SETUP_RESERVE     = 24
 export ECO_SETUP_MARGIN      = 5
 export ECO_HOLD_BUFFER       = BUFx2_ASAP7_75t_SL
+# The ECO aims ECO_TIMER_GAP (ps) past each of its margins, for what its timer
+# and sign-off's still differ by once both count the port budgets from the
+# same register (flow/slice/eco.mk).
+export ECO_TIMER_GAP         = 0.1
