@@ -101,7 +101,7 @@ TOP_HOOKS = flow/scan_swap.tcl:2_1_floorplan.odb flow/scan_free.sdc:2_1_floorpla
   flow/top_scan_stitch.tcl:3_1_place_gp_skip_io.odb flow/top/pins.tcl:3_2_place_iop.odb flow/top_place_post.tcl:3_3_place_gp.odb \
   flow/place_repair.tcl:3_5_place_dp.odb flow/top_cts_pre.tcl:4_1_cts.odb flow/top_cts_post.tcl:4_1_cts.odb \
   flow/top/route_setup.tcl:5_1_grt.odb $(PNR_ROUTE_HOOK):5_1_grt.odb flow/eco_extract.tcl:5_2_route.odb flow/extract_open.tcl:5_2_route.odb \
-  flow/top_final_pre.tcl:6_final.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_setup.tcl:5_2_route.odb flow/eco_size.tcl:5_2_route.odb flow/top/eco.tcl:5_2_route.odb flow/top/eco.mk:5_2_route.odb flow/top/pin_stubs.tcl:5_2_route.odb
+  flow/top_final_pre.tcl:6_final.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_setup.tcl:5_2_route.odb flow/eco_size.tcl:5_2_route.odb flow/eco_area.tcl:5_2_route.odb flow/top/eco.tcl:5_2_route.odb flow/top/eco.mk:5_2_route.odb flow/top/pin_stubs.tcl:5_2_route.odb
 
 # The slice's abstract and timing views are inputs of the top from its
 # floorplan on. The stock flow sees only their dates, so a new slice layout
@@ -140,7 +140,7 @@ place-slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 # file of these stages restarts the slice from its clock tree.
 SLICE_ROUTE_HOOKS = flow/slice/route.mk:4_1_cts.odb flow/slice/cts_setup.tcl:4_1_cts.odb $(PNR_CTS_HOOK):4_1_cts.odb \
   flow/slice/cts_finish.tcl:4_1_cts.odb flow/slice/route_layers.tcl:5_1_grt.odb $(PNR_ROUTE_HOOK):5_1_grt.odb \
-  flow/eco_extract.tcl:5_2_route.odb flow/extract_open.tcl:5_2_route.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_setup.tcl:5_2_route.odb flow/eco_size.tcl:5_2_route.odb flow/eco_vt.tcl:5_2_route.odb flow/slice/eco.tcl:5_2_route.odb flow/slice/eco.mk:5_2_route.odb
+  flow/eco_extract.tcl:5_2_route.odb flow/extract_open.tcl:5_2_route.odb flow/eco_hold.tcl:5_2_route.odb flow/eco_setup.tcl:5_2_route.odb flow/eco_size.tcl:5_2_route.odb flow/eco_vt.tcl:5_2_route.odb flow/eco_area.tcl:5_2_route.odb flow/slice/eco.tcl:5_2_route.odb flow/slice/eco.mk:5_2_route.odb
 
 .PHONY: cts-slice grt-slice route-slice picture-slice-routed
 

@@ -32,3 +32,18 @@ export ECO_SLVT_SHARE        = 34.0
 # the first build of that change sign-off read smp_data[18] at +6.985 ps of
 # hold, under the ECO's 7 ps margin.
 export ECO_TIMER_GAP         = 0.1
+# Area recovery (flow/eco_area.tcl) runs between the first and second
+# rounds. Cells whose output has more than ECO_AREA_SLACK (ps) of setup slack
+# at every corner take a smaller size of their own function and Vt while
+# their output keeps ECO_AREA_KEEP (ps), the hold slack there and at their
+# drivers stays ECO_AREA_HOLD_GAP (ps) past the ECO's hold margin, and no pin
+# of theirs passes ECO_AREA_SLEW (ps), 10 ps under the grade's 60 ps
+# transition limit. On the routed slice of the third margin candidate's clean
+# build (04a94cb), run again from its database before the ECO, it took 17,383
+# cells to a smaller size (466 um2 of cells), and the second round and the
+# setup swaps then closed what the rerouting had moved (10 hold buffers, 52
+# SLVT cells): utilization fell from 62.00% to 60.50%.
+export ECO_AREA_SLACK        = 60
+export ECO_AREA_KEEP         = 40
+export ECO_AREA_HOLD_GAP     = 1
+export ECO_AREA_SLEW         = 50

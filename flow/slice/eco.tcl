@@ -5,6 +5,10 @@ source $::env(FLOW_SCRIPTS)/eco_hold.tcl
 # the slice's port ends read 5 ps less hold (route-19), so a second round
 # reads the functional constraints as sign-off does. The setup swaps and the
 # Vt recovery keep that view.
+# Between the rounds, cells with far more setup slack than their size needs
+# take a smaller size (flow/eco_area.tcl); the second round then reads the
+# new wires.
+source $::env(FLOW_SCRIPTS)/eco_area.tcl
 set ::env(ECO_ROUND) 2
 set ::env(FLOW_SDC_FILES) $::env(ECO_SIGNOFF_SDC)
 source $::env(FLOW_SCRIPTS)/eco_hold.tcl

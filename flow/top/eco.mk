@@ -17,3 +17,14 @@ export ECO_HOLD_BUFFER       = BUFx2_ASAP7_75t_SL
 # and sign-off's still differ by once both count the port budgets from the
 # same register (flow/slice/eco.mk).
 export ECO_TIMER_GAP         = 0.1
+# Area recovery between the rounds (flow/eco_area.tcl), as in the slice. The
+# first round reads the flow's constraints with a 6 ps hold margin, the
+# second sign-off's with 12 ps, so the step keeps hold slack at 13.1 ps or
+# more in the first round's reading (6 + 0.1 + 7). On the routed top of the
+# third margin candidate's clean build (04a94cb), run again from its database
+# before the ECO, it took 13,942 cells to a smaller size (501 um2), and the
+# second round added 61 hold buffers, against 62 without the step.
+export ECO_AREA_SLACK        = 60
+export ECO_AREA_KEEP         = 40
+export ECO_AREA_HOLD_GAP     = 7
+export ECO_AREA_SLEW         = 50

@@ -6,6 +6,8 @@ source $::env(FLOW_SCRIPTS)/eco_hold.tcl
 # more hold slack than sign-off and flat timing on troute-29 and troute-30.
 # Since troute-36 it extracts as sign-off does. The margin stays at 12 ps;
 # whether it can come down was not tried.
+# Area recovery between the rounds, as in the slice (flow/eco_area.tcl).
+source $::env(FLOW_SCRIPTS)/eco_area.tcl
 set ::env(ECO_ROUND) 2
 set ::env(FLOW_SDC_FILES) $::env(ECO_SIGNOFF_SDC)
 set ::env(ECO_HOLD_MARGIN) $::env(ECO_SIGNOFF_HOLD_MARGIN)
