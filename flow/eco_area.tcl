@@ -13,11 +13,13 @@
 #     transition at every corner.
 # The cells with the most slack go first. A smaller size fits inside the old
 # one's sites, so no other cell moves; the nets of the resized cells are
-# routed again. If the level then counts more slew, capacitance or fan-out
+# routed again. The new wires are then extracted, and each resized cell over
+# a bound on them goes back to its old size, until none is (at most six
+# passes); if the level then counts more slew, capacitance or fan-out
 # violations than before, the step stops the run. The router also moves
-# wires next to the rerouted nets, which on release 1.1's slice took up to
-# 2 ps from ends that the swaps left alone; the second round, which follows,
-# extracts the new wires and mends them with the rest.
+# wires next to the rerouted nets, which on the third margin candidate's
+# slice took up to 2 ps from ends that the swaps left alone; the second
+# round, which follows, extracts the new wires and mends them with the rest.
 set eco_report [open $::env(REPORTS_DIR)/5_2_route_eco.rpt a]
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -251,12 +253,12 @@ foreach old $limits_before new $limits_after {
   }
 }
 
-if {[dict size $resized] > 0} {
-  # Each smaller cell stays at its origin, inside its old sites. Only the
-  # resized cells may move, and the placer is asked only to confirm them.
+# Only the given cells may move, and the nets on their pins are routed again.
+proc area_reroute {cells} {
+  set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $cells [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -267,8 +269,8 @@ if {[dict size $resized] > 0} {
     $inst setPlacementStatus PLACED
   }
   set touched [dict create]
-  dict for {name change} $resized {
-    foreach iterm [[lindex $change 0] getITerms] {
+  dict for {name inst} $cells {
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set touched [$net getName] $net
@@ -281,10 +283,79 @@ if {[dict size $resized] > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  eco_say "area: [dict size $touched] nets routed again"
   global_route -end_incremental
   detailed_route {*}$::all_args
   check_placement -verbose
+  return [dict size $touched]
+}
+
+# A resized cell over a bound on the extracted wires: its output or a load
+# over ECO_AREA_SLEW, or its output under ECO_AREA_KEEP of setup slack.
+proc area_over_bounds {inst} {
+  lassign [cell_pins $inst] outputs drivers loads
+  foreach pin [concat $outputs $loads] {
+    if {[pin_value $pin slew_max] > $::env(ECO_AREA_SLEW)} {
+      return 1
+    }
+  }
+  foreach pin $outputs {
+    if {[pin_value $pin slack_max] < $::env(ECO_AREA_KEEP)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[dict size $resized] > 0} {
+  # Each smaller cell stays at its origin, inside its old sites, and the
+  # placer is asked only to confirm them.
+  set cells [dict create]
+  dict for {name change} $resized {
+    dict set cells $name [lindex $change 0]
+  }
+  eco_say "area: [area_reroute $cells] nets routed again"
+
+  # ON THE NEW WIRES
+  # The swaps were judged on the old wires, and a rerouted net can come out
+  # longer: in the first build with this step, 2 pins in the slice and 5 at
+  # the top ended over the 60 ps transition limit. Each pass extracts the new
+  # wires, takes every resized cell over a bound back to its old size and
+  # routes its nets again; the level's limit violations must not rise.
+  set settled 0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    eco_extract 5_2_route_eco_area$pass
+    set back [dict create]
+    dict for {name change} $resized {
+      if {[area_over_bounds [lindex $change 0]]} {
+        dict set back $name [lindex $change 0]
+      }
+    }
+    set limits_now [limit_counts]
+    eco_say "area: pass $pass on the new wires, [dict size $back] resized cells over a bound;\
+      slew, capacitance and fan-out violations $limits_now"
+    if {[dict size $back] == 0} {
+      set settled 1
+      break
+    }
+    dict for {name inst} $back {
+      set change [dict get $resized $name]
+      $inst swapMaster [$db findMaster [lindex $change 1]]
+      set saved [expr {$saved - [master_area [$db findMaster [lindex $change 1]]] + [master_area [$db findMaster [lindex $change 2]]]}]
+      dict unset resized $name
+    }
+    eco_say "area: [dict size $back] cells back to their old size, [area_reroute $back] nets routed again"
+  }
+  if {!$settled} {
+    close $eco_report
+    error "area recovery: resized cells still over a bound after six passes on the new wires"
+  }
+  foreach old $limits_before new $limits_now {
+    if {$new > $old} {
+      close $eco_report
+      error "area recovery raised the level's slew, capacitance or fan-out violations on the new wires: $limits_before to $limits_now"
+    }
+  }
+  eco_say "area: [dict size $resized] cells kept at a smaller size, [format %.2f $saved] um2 of cells taken back"
 }
 
 # The router moves neighbouring wires too, the clock's among them, and the

@@ -47,3 +47,6 @@ export ECO_AREA_SLACK        = 60
 export ECO_AREA_KEEP         = 40
 export ECO_AREA_HOLD_GAP     = 1
 export ECO_AREA_SLEW         = 50
+# The Vt recovery keeps a swap only while the cell's output net stays at or
+# under ECO_VT_SLEW (ps) of transition (flow/eco_vt.tcl).
+export ECO_VT_SLEW           = 50

@@ -15,6 +15,14 @@ source $::env(FLOW_SCRIPTS)/eco_hold.tcl
 source $::env(FLOW_SCRIPTS)/eco_setup.tcl
 source $::env(FLOW_SCRIPTS)/eco_size.tcl
 
+# The level must end the ECO within the transition limits that the timer
+# knows (the SDC's and the views'), as the slice's does (flow/eco_vt.tcl).
+set slew_violations [sta::max_slew_violation_count]
+puts "eco: $slew_violations slew violations at the ECO's end"
+if {$slew_violations > 0} {
+  error "the ECO ends with $slew_violations slew violations"
+}
+
 # The pins on the notch's edges are drawn out to the outline last, once no
 # wire will move.
 source [file join [file dirname [info script]] pin_stubs.tcl]
