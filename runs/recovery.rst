@@ -453,3 +453,94 @@ mean 0.02 to 0.05 ps apart, so where a register stands that close to the band's 
 can still choose different registers. In these builds the nearest stood 0.090 ps from the
 edge in sign-off (0.019 ps in the layout tool on the top of 202e603, where both still chose
 ``cfg_cond[11]``). Each session prints that distance.
+
+Area recovery after routing
+---------------------------
+
+The third candidate missed utilization by 0.25 um2 of cells, and nothing in the flow took
+area back once the layout was routed. The repair before routing sizes drivers for the
+slew and slack that it foresees on estimated wires; on the candidate's routed slice,
+19,342 cells off the clock tree had more than 60 ps of setup slack at every corner and a
+smaller size of their own function and Vt. Commit b86702f adds an area step to the ECO
+(``flow/eco_area.tcl``), between its first and second rounds: each such cell, most slack
+first, takes the smallest size with which its output keeps 40 ps of setup slack, its
+output and the outputs that drive it keep their hold slack (or the ECO's margin plus a
+gap), and no pin of its own or of its loads passes 50 ps of transition. A smaller size
+fits inside the old one's sites, so no other cell moves; the resized cells' nets are
+routed again, and the second round reads the new wires.
+
+It was judged on the candidate's own databases (the clean build of 04a94cb), each level's
+ECO run again in a session from its database before the ECO, at six threads:
+
+=========================================  ==========================  ==========================
+Figure                                     npa_slice                   npa_top
+=========================================  ==========================  ==========================
+cells with the slack and a smaller size    19,606                      14,535
+cells taken to a smaller size              17,383 (25,996 trials)      13,942 (19,110 trials)
+cell area taken back                       465.58 um2                  501.14 um2
+nets routed again, router violations       28,992; 0                   19,266; 0
+second round's hold buffers                10                          61 (62 without the step)
+ECO's end, setup and hold                  +5.1 ps, +7.1 ps            +5.3 ps, +12.2 ps
+ECO's run time                             7 min 34 s                  3 min 50 s
+utilization (project check)                60.50% (62.00% before)      no limit
+=========================================  ==========================  ==========================
+
+Most of the slice's cells were buffers and inverters taken one size down (2,605
+``BUFx3_ASAP7_75t_R`` to ``BUFx2``, 1,853 ``INVx2_ASAP7_75t_R`` to ``INVx1``), and 253
+``AO221x2`` became ``AO221x1``. The level's slew, capacitance and fan-out violations stayed
+at none, and the worst slack at each corner was unchanged after the swaps on the old
+wires.
+
+The first trial, with the step after the Vt recovery and no round after it, showed why it
+sits between the rounds: the router also moved wires next to the 28,516 rerouted nets, the
+clock's among them, and the worst port end lost 2.1 ps of setup at SS (``bsd_data[21]``,
+from +5.49 to +3.19 ps, where a neighbouring net's load rose from 1.79 to 2.10 fF) and the
+worst hold at FF fell from +7.15 to +6.24 ps, with no resized cell on either path.
+
+The step stops the run if the level's slew, capacitance or fan-out violations rise. With
+its transition bound set to 1000 ps, 30 ps of slack and no slack kept, it stopped on
+27,255 slew violations (scratch run on the same slice).
+
+``make signoff`` in a fresh clone of b86702f, from an empty build/ (started 02:27 on
+2026-12-26), ran the step as on the candidate's databases: the slice's ECO repeated the
+scratch run's figures exactly (17,383 cells, 465.58 um2). The slice's sign-off run ended::
+
+    SIGNOFF FAIL npa_slice (not signed off): 26 passed; failed: electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +5.077 ps and hold +7.126 ps, 107,813 placed cells, 12,183.7 um2 of cells
+(utilization 60.50%) and 118.56 mW (119.54 mW before the step). Its electrical check
+failed on transition at SS: ``rebuffer56623/Y`` (61.49 ps) and the load on its net (61.54
+ps) against 60 ps. The top's run failed the same check on 5 pins (63.6 ps at
+``u_slice3/bsd_data[49]``, whose limit in the slice's view is 59.36 ps) and read the
+``tool:`` IR rows at 2.9534% and 2.9606%; the build was stopped there. CI on the same
+commit, run here from a fresh clone with an empty HOME beside that build, failed on the
+project's transition check alone (the same pins) in 28 min 36 s.
+
+The cause: ``rebuffer56623`` went from ``INVx3`` to ``INVx1`` and its load from ``BUFx6f``
+to ``BUFx2``, each judged at 50 ps or under on the old wires; rerouted, their net has 3.37
+fF of wire, and the ``INVx1`` drives it at 61.8 ps. A swap keeps the net's extracted
+parasitics (checked by swapping the cell back and forth in a session), so the old wires
+were read right, and the new wire is what moved. Run again on the candidate's slice, the
+Vt recovery also took a ``BUFx4f`` whose net then read 61.6 ps to LVT: that step never
+looked at transitions, and the area step had changed which cells it picked.
+
+Commit af04027 mends both. After the reroute, the area step extracts the new wires and
+takes every resized cell over a bound (50 ps on its net, 40 ps of setup slack at its
+output) back to its old size, routing its nets again, until none is left (at most six
+passes); the level's slew, capacitance and fan-out violations must not rise. The Vt
+recovery keeps a swap only while the cell's net stays at or under 50 ps, and both levels'
+ECOs stop if their timer counts any slew violation at the end. Run again on the
+candidate's databases:
+
+=========================================  ==========================  ==========================
+Figure                                     npa_slice                   npa_top
+=========================================  ==========================  ==========================
+over a bound on the new wires, by pass     179, 22, 1, 0               109, 10, 2, 0
+cells kept at a smaller size               17,181                      13,821
+cell area taken back                       456.14 um2                  491.97 um2
+Vt swaps refused for transition            70 of 1,969                 (no Vt step)
+slew violations at the ECO's end           0 (8 before the mend)       not counted (the guard came
+                                                                       after this run)
+ECO's end, setup and hold                  +5.1 ps, +7.1 ps            +5.4 ps, +12.2 ps
+=========================================  ==========================  ==========================
+

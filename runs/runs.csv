@@ -120,3 +120,9 @@ clean-7,2026-12-25,npa_slice,final,04a94cb,5.3,0.0,7.2,,0,107804,12648.6,clean-6
 clean-7,2026-12-25,npa_top,final,04a94cb,5.2,0.0,12.1,,0,46592,6062.3,SIGNOFF OPEN on ir (tool rows) levels and goals; correlation 0.02 and 0.10 ps; flat timing +5.2 ps; 524.13 mW; not released
 release-5,2026-12-26,npa_top,final,04a94cb,5.2,0.0,12.1,,0,46592,6062.3,signoff 1.6d --release -j 8 on clean-7 in 42 min; SIGNOFF FAIL on ir (tool rows) levels and goals only; record check passed
 release-6,2026-12-26,npa_slice,final,04a94cb,5.3,0.0,7.2,,0,107804,12648.6,signoff 1.6d --release -j 8 on clean-7 in 18 min; SIGNOFF FAIL on goals only; record check passed; the project's utilization check failed (62.0008%)
+eco-area-1,2026-12-26,npa_slice,final,b86702f,5.1,0.0,7.1,,0,,12183.7,area step in the ECO run again from clean-7's database before the ECO; 17383 cells smaller (465.58 um2); utilization 60.50%; runs/recovery.rst
+eco-area-1,2026-12-26,npa_top,final,b86702f,5.3,0.0,12.2,,0,,,the same on clean-7's top: 13942 cells smaller (501.14 um2); 61 hold buffers in the second round
+clean-8,2026-12-26,npa_slice,final,b86702f,5.1,0.0,7.1,,0,107813,12183.7,area step; SIGNOFF FAIL on electrical (2 pins at 61.5 ps over 60 ps) and goals; 118.56 mW; utilization 60.50%; not released
+clean-8,2026-12-26,npa_top,final,b86702f,,,,,,,,sign-off stopped after ir; electrical failed on 5 pins (63.6 ps); ir tool rows 2.9534% and 2.9606%; not released
+eco-area-2,2026-12-26,npa_slice,final,af04027,5.1,0.0,7.1,,0,107812,,the area step judged again on the new wires (201 cells back to their old size) and the Vt recovery held to 50 ps; 17181 cells smaller (456.14 um2); no slew violation at the ECO's end
+eco-area-2,2026-12-26,npa_top,final,af04027,5.4,0.0,12.2,,0,,,the same on clean-7's top: 121 cells back; 13821 smaller (491.97 um2)
