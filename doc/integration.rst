@@ -4,9 +4,11 @@ Gokarna-NPA integration
 
 Gokarna-NPA is delivered as one hard block, ``npa_top``, with its four hardened
 slices inside. The block is an L, and the detector sits in the notch of the L.
-Release 1.1's layouts are ``troute-37`` for the top and ``route-26`` for the slice,
-from the clean build of commit bdbc596 (run record "Release 1.1"). The power, IR,
-pin access, sign-off and hand-off figures below are theirs. Where a section names
+Release 1.2's layouts come from the clean build of commit af04027 (run record
+"Release 1.2"). The power, IR, skew, port budget and sign-off figures below were
+read on them; where a figure names release 1.1 (the clean build of commit bdbc596,
+``troute-37`` and ``route-26``), it was not read again on release 1.2, and the
+outline, macros, pins and supply grid are the same in both. Where a section names
 ``troute-35`` or ``route-25``, the figures are release 1.0's layouts' and were not
 measured again: the outline, macro placement, pin placement and supply grid are
 the same in both, while the cells, the clock tree's figures and the timing changed
@@ -179,8 +181,8 @@ the constraints' derates, at every register and SRAM clock pin of the flat block
 check in the clean build. The latest ``core_clk`` sink is a tap-store SRAM. From a
 slice's own clock pin to its registers the tree takes 228.7 to 254.2 ps at SS.
 
-The block uses 61.5 ps of skew at SS (38.2 ps at FF) of the 120 ps that the
-specification allows across the hierarchy. That leaves 58.5 ps for the skew
+The block uses 49.2 ps of skew at SS (36.5 ps at FF, release 1.2) of the 120 ps
+that the specification allows across the hierarchy. That leaves 70.8 ps for the skew
 between the chip's registers at the block's ports and the block's own port
 registers.
 
@@ -188,10 +190,16 @@ Port budgets
 ============
 
 Each port's external delay is a share of its clock's period. It counts from the
-arrival of the clock at the block's register whose arrival is nearest the mean
-over the top's own registers of that clock. Sign-off measures that mean, midway
-between the early and late arrival, at 480.9 ps (SS), 375.1 ps (TT) and 318.8 ps
-(FF) for ``core_clk``, and 196.7, 154.6 and 132.2 ps for ``reg_clk``. The port
+arrival of the clock at a reference register of the block: of the top's own
+registers of that clock whose arrival lies within 1 ps of their mean at the
+corner, the one whose name sorts first (``constraints/port_reference.tcl``).
+A register nearest the mean would do as well by the specification, but
+thousands stand within a picosecond of it, and hundredths of a picosecond
+between two timers then made them choose different registers, whose late
+arrivals stood up to 1.76 ps apart. Sign-off measures that mean, midway
+between the early and late arrival, at 467.2 ps (SS), 365.9 ps (TT) and 312.3 ps
+(FF) for ``core_clk``, and 199.3, 157.3 and 135.5 ps for ``reg_clk`` (release
+1.2). The port
 registers lie within 12.5 ps of it (clean build, sign-off's clock check, limit
 5% of the period).
 
@@ -326,8 +334,8 @@ Power
 =====
 
 The block's supply pins are its M9 straps, and the chip connects to them from the
-layer above M9 through V9 via arrays. The block draws 522.1 mW at the workload and
-0.7 V (sign-off of release 1.1's clean build), 2.8 W/mm\ :sup:`2` over the L, so each rail
+layer above M9 through V9 via arrays. The block draws 519.3 mW at the workload and
+0.7 V (sign-off of release 1.2's clean build), 2.8 W/mm\ :sup:`2` over the L, so each rail
 must be fed over the whole block, not from its edges.
 
 .. list-table::
@@ -357,11 +365,11 @@ must be fed over the whole block, not from its edges.
 The static IR limit of 2% per rail is shared between the levels, because their
 drops add, as 0.5% in each slice and 1.5% in the top. Sign-off reads 0.32% in the
 slice. The top's own check (``make check-top-ir``) feeds it from the grid above,
-with each slice's current spread over its supply pins, and reads 0.900% on VDD and
-0.925% on VSS (release 1.1). The chip's bump map must match that grid or be denser.
-From the same check (``make check-top-ir-variants``), a 40 um grid reads 1.24% and
-1.65%, 50 um reads 2.09% and 2.42%, and 100 um reads 12.04% and 17.76%. Fed along
-the whole length of every M9 strap it reads 0.74% and 0.76%.
+with each slice's current spread over its supply pins, and reads 0.891% on VDD and
+0.936% on VSS (release 1.2). The chip's bump map must match that grid or be denser.
+From the same check (``make check-top-ir-variants``, release 1.2), a 40 um grid reads
+1.24% and 1.64%, 50 um reads 2.08% and 2.41%, and 100 um reads 11.98% and 17.69%. Fed along
+the whole length of every M9 strap it reads 0.73% and 0.76%.
 
 SRAM macros
 ===========
@@ -423,10 +431,12 @@ setup.
 What is not signed off
 ======================
 
-The slice gives SIGNOFF PASS in its release run. The top passes every check of
-its run on release 1.1's clean build but one, so the block is not signed off:
+The slice passes every limit; its release run fails only on the recovery's two
+goals (placed cells and power), which are not limits of the specification. The
+top passes every limit of its run on release 1.2's clean build but one, so the
+block is not signed off:
 
-- Static IR drop of the top. Sign-off reads 2.97% and 2.98% against 1.5%,
+- Static IR drop of the top. Sign-off reads 2.954% and 2.961% against 1.5%,
   because its IR step draws each slice's current at one node at the slice's
   centre. Version 1.6d of the sign-off command reads the same. Both rows stand in
   the pending list with that reason, and the project's check above stands in for
@@ -483,13 +493,14 @@ Constraints
 -----------
 
 The source constraints (``constraints/LEVEL_MODE.sdc``) count each port budget
-from the clock's mean arrival at the level's registers, which the sign-off
-command's SDC helper measures on the built tree. The hand-off SDCs have this
+from the clock's arrival at a reference register near the mean arrival at the
+level's registers (``constraints/port_reference.tcl``, which the SDCs source
+from their own folder), measured on the built tree. The hand-off SDCs have this
 resolved. Each mode's source SDC is read at each corner with the routed netlist,
 the SPEF and propagated clocks, and the timer writes it back out. Every port
 delay becomes a plain ``set_input_delay`` or ``set_output_delay`` with a numeric
-budget and, as its reference pin, the register that lies nearest that corner's
-mean arrival. There is no ``source`` line and no call to the helper. Times are
+budget and, as its reference pin, the register that the source constraints
+chose at that corner. There is no ``source`` line and no call to the helper. Times are
 in ps and capacitances in fF, the kit's Liberty units.
 
 The mean arrival moves with the corner, and so may the reference register, so
