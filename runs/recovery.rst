@@ -53,29 +53,29 @@ Trial     Change                                                 Result
 1         Slice: the placer's repairs not kept                   placed 84,588 cells (6,394 taps included)
           (``GPL_KEEP_OVERFLOW = 0``)                            against 108,856, -12.5 ps estimated setup
                                                                  against -3.9; not routed
-2         1, and slack beyond the target given back for area    placed 84,683, -0.8 ps; routed 93,440 cells
+2         1, and slack beyond the target given back for area     placed 84,683, -0.8 ps; routed 93,440 cells
           from placement on (``set_opt_config -spend_slack 1``)  against 107,960; the ECO ended at +2.8 ps
                                                                  setup, under its 5 ps margin
 3         Top: as 2, on release 1.1's slice views                placed 44,120 (13,099 taps) against 59,333,
                                                                  +19.1 ps; routed 43,725 against 46,768; the
                                                                  ECO ended at +9.6 ps hold at FF, under its
                                                                  12 ps margin
-4         2, and the repairs after the tree and global routing  routed 93,885 cells, ECO +5.0 ps setup and
+4         2, and the repairs after the tree and global routing   routed 93,885 cells, ECO +5.0 ps setup and
           aim at the ECO's 5 ps setup margin                     +7.0 ps hold; 17 pins over the 60 ps data
                                                                  transition limit (64.1 ps at an adder
                                                                  output); 121.42 mW against 119.16 mW
-5         4, with the price of setup repair after the tree at   routed 95,591 cells, +4.8 ps setup; the
+5         4, with the price of setup repair after the tree at    routed 95,591 cells, +4.8 ps setup; the
           5% of area for 1% of period in place of 20%            repair after the tree inserted 15,198
                                                                  buffers against 9,541
-6         4, with the slew repairs keeping 10% of the limit in  routed 97,555 cells; the ECO ended at
-          hand (commit 200505d, started as the release build)   -4.1 ps setup at the input ports
+6         4, with the slew repairs keeping 10% of the limit in   routed 97,555 cells; the ECO ended at
+          hand (commit 200505d, started as the release build)    -4.1 ps setup at the input ports
                                                                  (bsmp_data[49] to smp_data[49]) and +4.2 ps
                                                                  hold at FF; stopped before the top
-7         6, with no buffering in setup repair after the tree   routed 92,516 cells, ECO +1.4 ps setup;
+7         6, with no buffering in setup repair after the tree    routed 92,516 cells, ECO +1.4 ps setup;
                                                                  64.3 ps data transition
-8         Slice: only the placer's later repair pass kept       the pass added 29.3% of the cell area
+8         Slice: only the placer's later repair pass kept        the pass added 29.3% of the cell area
           (``GPL_KEEP_OVERFLOW = 0.2``)                          again, placed 107,158; stopped
-9         6, with power priced in the repairs                   setup repair at placement ended at -35.1 ps;
+9         6, with power priced in the repairs                    setup repair at placement ended at -35.1 ps;
           (``set_opt_config -area_per_power 1``)                 after the tree it inserted 17,414 buffers;
                                                                  stopped
 10        4, with the x4 scan flip-flop barred from the repairs  routed 99,505 cells; the ECO ended at
@@ -544,3 +544,8 @@ slew violations at the ECO's end           0 (8 before the mend)       not count
 ECO's end, setup and hold                  +5.1 ps, +7.1 ps            +5.4 ps, +12.2 ps
 =========================================  ==========================  ==========================
 
+
+``make signoff`` in a fresh clone of af04027, from an empty build/, ended with exit 0 in 2 h
+18 min, every limit met at both levels but the top's ``tool:`` IR rows, and every project
+check passed; the slice's ECO repeated the scratch run's figures above. That build is
+release 1.2 (runs/release-1.2.rst).

@@ -126,3 +126,7 @@ clean-8,2026-12-26,npa_slice,final,b86702f,5.1,0.0,7.1,,0,107813,12183.7,area st
 clean-8,2026-12-26,npa_top,final,b86702f,,,,,,,,sign-off stopped after ir; electrical failed on 5 pins (63.6 ps); ir tool rows 2.9534% and 2.9606%; not released
 eco-area-2,2026-12-26,npa_slice,final,af04027,5.1,0.0,7.1,,0,107812,,the area step judged again on the new wires (201 cells back to their old size) and the Vt recovery held to 50 ps; 17181 cells smaller (456.14 um2); no slew violation at the ECO's end
 eco-area-2,2026-12-26,npa_top,final,af04027,5.4,0.0,12.2,,0,,,the same on clean-7's top: 121 cells back; 13821 smaller (491.97 um2)
+clean-9,2026-12-26,npa_slice,final,af04027,5.1,0.0,7.1,,0,107812,12193.0,release 1.2; SIGNOFF OPEN on goals only; 118.59 mW; utilization 60.53%; correlation 0.06 and 0.05 ps; runs/release-1.2.rst
+clean-9,2026-12-26,npa_top,final,af04027,5.3,0.0,12.2,,0,48039,5644.1,release 1.2; SIGNOFF OPEN on ir (tool rows 2.954% and 2.9611%) levels and goals; 519.26 mW; flat timing +5.2 ps; correlation 0.06 and 0.11 ps
+release-7,2026-12-26,npa_top,final,af04027,5.3,0.0,12.2,,0,48039,5644.1,signoff 1.6d --release -j 8 on clean-9 in 47 min; SIGNOFF FAIL on ir (tool rows) levels and goals only; record check passed (20 figures)
+release-8,2026-12-26,npa_slice,final,af04027,5.1,0.0,7.1,,0,107812,12193.0,signoff 1.6d --release -j 8 on clean-9 in 19 min; SIGNOFF FAIL on goals only; record check passed (18 figures)
