@@ -55,7 +55,7 @@ The top's two ``tool:`` rows, tried again on this build::
 
 They stay in signoff/pending: sign-off's IR step draws each slice's current at one node at
 the slice's centre (runs/signoff_top.rst). The goals stay there too, with this build's
-figures. Excerpts of the four runs are in runs/release-1.2/.
+figures. Excerpts of the two release runs are in runs/release-1.2/.
 
 Before and after
 ----------------
@@ -77,14 +77,15 @@ utilization (project check)             61.71%                60.53%            
 SLVT share, routed                      33.6%                 34.0%                 13.0%                 17.1%
 IR drop                                 0.322%                0.322%                2.976% (``tool:``)    2.961% (``tool:``)
 project's top IR, VDD and VSS           (slice in the top)    (slice in the top)    0.900%, 0.925%        0.891%, 0.936%
-flat timing, setup at SS, hold at FF    +3.6 ps, +7.9 ps                            (whole engine)        +5.2 ps, +7.2 ps
 design cells (size report)              107,922               107,774               46,734                48,005
 slew and fan-out buffers (size report)  28,966                28,520                22,267                21,394
 setup repair, buffers and rebuilt       22,028                22,237                4,172                 5,396
 hold buffers (size report)              1,107                 1,050                 2,247                 3,183
-engine's design cells                   478,422 (1.1)                               479,101 (1.2)
-``make signoff``                        2 h 53 min (engine)                                               2 h 18 min (engine)
 ======================================  ====================  ====================  ====================  ====================
+
+For the whole engine: flat timing read +3.6 ps of setup at SS and +7.9 ps of hold at FF
+in release 1.1, +5.2 and +7.2 ps in release 1.2; the engine held 478,422 and 479,101
+design cells; ``make signoff`` took 2 h 53 min and 2 h 18 min.
 
 The slice's cells take 366.6 um2 less (2.9%) and the top's 381.8 um2 less (6.3%); the area
 step took back 456.14 and 485.70 um2 against what the ECO's first round left. Power fell by
