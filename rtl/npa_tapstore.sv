@@ -227,12 +227,23 @@ module npa_tapstore
   always_ff @(posedge core_clk) begin
     if (read_register) begin
       rq_rdata <= bank_rdata[read_bank][31:0];
-      read_capture <= bank_rdata[read_bank][63:32];
     end else if (rq_local) begin
       rq_rdata <= rq_we ? 32'd0 : read_capture;
     end
-    if (rq_local && rq_we && !rq_reject) begin
-      write_hold <= rq_wdata;
+  end
+
+  // The holding register and the capture reset to 0 with the core.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      read_capture <= '0;
+      write_hold <= '0;
+    end else begin
+      if (read_register) begin
+        read_capture <= bank_rdata[read_bank][63:32];
+      end
+      if (rq_local && rq_we && !rq_reject) begin
+        write_hold <= rq_wdata;
+      end
     end
   end
 

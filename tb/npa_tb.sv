@@ -1224,6 +1224,18 @@ module npa_tb;
 
     load_case("random1");
 
+    // HOLDING REGISTER AND CAPTURE AT POWER-UP
+    // Both are 0 after the reset, so a lone high-half write completes its word with a low half of 0.
+    reg_expect(tap_reg(800, 1), 32'h0, '1, "capture after power-up");
+    store_known[801] = 1'b0;
+    reg_write(tap_reg(801, 1), 32'h5A5A_5A5A);
+    store[801] = 64'h5A5A_5A5A_0000_0000;
+    store_known[801] = 1'b1;
+    tap_read(801, other);
+    if (other !== store[801])
+      fail($sformatf("high half written alone after power-up: word read %h, expected %h", other,
+                     store[801]));
+
     // RESET VALUES AND MAP
     reg_expect(REG_ID, ID_VALUE, '1, "ID");
     reg_expect(REG_SETS, SETS_RESET, '1, "SETS reset");
@@ -1383,8 +1395,26 @@ module npa_tb;
   // a detector read held through each.
   task automatic test_reset_core();
     logic [31:0] data;
+    logic [63:0] value;
     int word;
     load_case("random1");
+
+    // HOLDING REGISTER AND CAPTURE ACROSS A CORE RESET
+    tap_write(816, 64'h1234_5678_8765_4321);
+    reg_read(tap_reg(816, 0), data);
+    reg_write(tap_reg(817, 0), 32'hCAFE_F00D);
+    core_reset();
+    core_wait(20);
+    reg_expect(tap_reg(818, 1), 32'h0, '1, "capture after a core reset");
+    store_known[818] = 1'b0;
+    reg_write(tap_reg(818, 1), 32'h5A5A_5A5A);
+    store[818] = 64'h5A5A_5A5A_0000_0000;
+    store_known[818] = 1'b1;
+    tap_read(818, value);
+    if (value !== store[818])
+      fail($sformatf("high half written alone after a core reset: word read %h, expected %h", value,
+                     store[818]));
+
     setup_case(0);
     word = source_of(0) * 16 + 9;
 
