@@ -60,8 +60,11 @@ synth-slice: build/synth/npa_slice/netlist.v
 synth-top: build/synth/npa_top/netlist.v
 
 # SIMULATION
+# One test of the testbench in four states; the testbench names no time unit, and it ends
+# with BENCH PASS or BENCH FAIL, which the simulator does not turn into its exit status.
 .PHONY: sim
 sim:
 	mkdir -p build/sim
-	$(POPPY) sim --top npa_tb --seed $(SIM_SEED) $(RTL_FILES) $(TB_FILES) +test=$(SIM_TEST) > build/sim/$(SIM_TEST).log 2>&1 || (tail -20 build/sim/$(SIM_TEST).log; exit 1)
+	$(POPPY) sim --timescale 1ns/1ps --top npa_tb --seed $(SIM_SEED) $(RTL_FILES) $(TB_FILES) +test=$(SIM_TEST) > build/sim/$(SIM_TEST).log 2>&1 || (tail -20 build/sim/$(SIM_TEST).log; exit 1)
 	tail -5 build/sim/$(SIM_TEST).log
+	grep -q '^BENCH PASS' build/sim/$(SIM_TEST).log
