@@ -50,7 +50,7 @@ include scripts/layout_checks.mk
 
 # SYNTHESIS INPUTS
 $(eval $(call content_stamp,synth-npa_slice,$(RTL_FILES) tools/synth.tcl constraints/npa_slice_func.sdc constraints/port_reference.tcl))
-$(eval $(call content_stamp,synth-npa_top,$(RTL_FILES) tools/synth.tcl constraints/npa_top_func.sdc constraints/port_reference.tcl))
+$(eval $(call content_stamp,synth-npa_top,$(RTL_FILES) tools/synth.tcl constraints/npa_top_func.sdc constraints/port_reference.tcl constraints/scan_clock.tcl))
 
 .PHONY: synth place route flow-gate
 synth: synth-slice synth-top
@@ -84,6 +84,7 @@ model-test:
 test: model-test check-reset-xsim repair-causes-test
 	sh tests/grade_bad_input.sh
 	sh tests/flow_gate_bad_input.sh
+	sh tests/scan_clock_bad_input.sh
 
 # EARLY SIGN-OFF
 .PHONY: early

@@ -73,11 +73,25 @@ set_output_delay {*}$reg_setup -max $reg_budget [get_ports {reg_ack reg_rdata[*]
 set_output_delay {*}$reg_hold -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # SCAN PORTS
+# Each chain's pins take half the period of the clock that shifts it: the top's chain on reg_clk,
+# which scan_ports in scan_clock.tcl, beside this file, finds once the layout has stitched it,
+# takes reg_clk's, and every other chain core_clk's.
+source [file join [file dirname [info script]] scan_clock.tcl]
+lassign [scan_ports reg_clk] reg_scan_in reg_scan_out
 set scan_budget [expr {0.50 * $core_period}]
-set_input_delay {*}$core_setup -max $scan_budget [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$core_hold -min 0 [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$core_setup -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_hold -min 0 [get_ports {scan_out[*]}]
+set reg_scan_budget [expr {0.50 * $reg_period}]
+set core_scan_in [concat [get_ports {scan_en scan_mode}] [ports_except {scan_in[*]} $reg_scan_in]]
+set core_scan_out [ports_except {scan_out[*]} $reg_scan_out]
+set_input_delay {*}$core_setup -max $scan_budget $core_scan_in
+set_input_delay {*}$core_hold -min 0 $core_scan_in
+set_output_delay {*}$core_setup -max $scan_budget $core_scan_out
+set_output_delay {*}$core_hold -min 0 $core_scan_out
+if {[llength $reg_scan_in]} {
+  set_input_delay {*}$reg_setup -max $reg_scan_budget $reg_scan_in
+  set_input_delay {*}$reg_hold -min 0 $reg_scan_in
+  set_output_delay {*}$reg_setup -max $reg_scan_budget $reg_scan_out
+  set_output_delay {*}$reg_hold -min 0 $reg_scan_out
+}
 
 # RESETS
 # Both reset pins are asynchronous. Each asserts its synchronizers at once and is released by

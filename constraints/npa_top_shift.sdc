@@ -34,8 +34,8 @@ set_load 5 [all_outputs]
 set_max_transition 60 [current_design]
 
 # PORTS
-# In shift every port takes half the period outside. Register-port pins and the register reset
-# belong to reg_clk, all others to core_clk.
+# In shift every port takes half the period outside. Register-port pins, the register reset and
+# the reg_clk chain's pins belong to reg_clk, all others to core_clk.
 source /opt/signoff/sdc.tcl
 # Each budget counts from the register that port_reference.tcl, beside this file, names at the
 # corner: setup from the slowest corner timed, hold from the fastest.
@@ -46,10 +46,16 @@ set reg_setup [port_reference reg_clk max]
 set reg_hold [port_reference reg_clk min]
 set budget [expr {0.50 * $core_period}]
 
-set reg_inputs [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set core_inputs [get_ports {core_rst_n smp_valid smp_data[*] sd_valid sd_data[*] sd_index[*] tap_rd tap_addr[*] scan_en scan_mode scan_in[*]}]
-set core_outputs [get_ports {smp_ready sd_ready tap_ready tap_rvalid tap_rdata[*] tap_done tap_done_set[*] tap_pass scan_out[*]}]
+# The top's scan chain on reg_clk, which scan_ports in scan_clock.tcl, beside this file, finds once
+# the layout has stitched it, belongs to reg_clk, every other chain to core_clk.
+source [file join [file dirname [info script]] scan_clock.tcl]
+lassign [scan_ports reg_clk] reg_scan_in reg_scan_out
+set reg_inputs [concat [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}] $reg_scan_in]
+set reg_outputs [concat [get_ports {reg_ack reg_rdata[*]}] $reg_scan_out]
+set core_inputs [concat [get_ports {core_rst_n smp_valid smp_data[*] sd_valid sd_data[*] sd_index[*] tap_rd tap_addr[*] scan_en scan_mode}] \
+  [ports_except {scan_in[*]} $reg_scan_in]]
+set core_outputs [concat [get_ports {smp_ready sd_ready tap_ready tap_rvalid tap_rdata[*] tap_done tap_done_set[*] tap_pass}] \
+  [ports_except {scan_out[*]} $reg_scan_out]]
 
 set_input_delay {*}$core_setup -max $budget $core_inputs
 set_input_delay {*}$core_hold -min 0 $core_inputs

@@ -12,6 +12,8 @@ TOP_SDC        ?= constraints/npa_top_func.sdc
 # The SDCs source this file from their own folder, so a copy of an SDC takes
 # it along.
 PORT_REFERENCE  = constraints/port_reference.tcl
+# The top's SDCs also source this one, which finds the scan pins of each clock.
+SCAN_CLOCK      = constraints/scan_clock.tcl
 
 # DFFHQx4 has no scan twin, and the platform's own list is replaced here.
 FLOW_DONT_USE  ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
@@ -47,7 +49,7 @@ keep_gds = $$([ $(1)/6_1_merged.gds -nt $(1)/6_final.def ] && echo -o $(1)/6_1_m
 $(eval $(call content_stamp,flow-slice-config,flow/slice/config.mk))
 $(eval $(call content_stamp,flow-slice-sdc,$(SLICE_SDC) $(PORT_REFERENCE)))
 $(eval $(call content_stamp,flow-top-config,flow/top/config.mk))
-$(eval $(call content_stamp,flow-top-sdc,$(TOP_SDC) flow/top_scan_mode_free.sdc $(PORT_REFERENCE)))
+$(eval $(call content_stamp,flow-top-sdc,$(TOP_SDC) flow/top_scan_mode_free.sdc $(PORT_REFERENCE) $(SCAN_CLOCK)))
 
 # NETLIST HAND-OVER
 # A new netlist, SDC or settings file restarts the level from its first
@@ -78,7 +80,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(STAMPS)/flow-top-sdc.sha
 	rm -f $(TOP_RESULTS)/1_synth.odb
 	grep -v 'set_case_analysis .*scan_\(en\|mode\)' $(TOP_SDC) > $@
 	cat flow/top_scan_mode_free.sdc >> $@
-	cp $(PORT_REFERENCE) $(@D)/
+	cp $(PORT_REFERENCE) $(SCAN_CLOCK) $(@D)/
 
 # UNTRACKED HOOKS
 # The stock flow does not track these hook scripts. Each hook's content hash
@@ -212,7 +214,7 @@ route-top: place-top
 views-top: route-top
 	mkdir -p $(TOP_VIEWS)
 	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/npa_top_views.sdc
-	cp $(PORT_REFERENCE) $(TOP_VIEWS)/
+	cp $(PORT_REFERENCE) $(SCAN_CLOCK) $(TOP_VIEWS)/
 	for corner in slow typical fast; do \
 	  $(TOP_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_SDC=$(TOP_VIEWS)/npa_top_views.sdc VIEW_DIR=$(TOP_VIEWS) \
