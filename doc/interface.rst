@@ -215,12 +215,12 @@ Samples
 
 A sector is 4,608 sample beats in position order. The engine counts them and
 does not take an index. ``smp_ready`` falls after beat 4,607 is accepted and
-stays low until firmware releases the sector (CMD.release) and no pass or
-commit is running. The next accepted beat is then beat 0 of the next sector.
-The samples of a sector are kept for all its iterations, so the release must
-follow the last iteration. Because ``smp_ready`` comes from a flop and does
-not depend on ``smp_valid``, it may also be low for one cycle while beat 4,607
-is still due, when the previous cycle offered no beat.
+stays low until firmware releases the sector (CMD.release) and no tap-set load,
+pass or commit is running. The next accepted beat is then beat 0 of the next
+sector. The samples of a sector are kept for all its iterations, so the release
+must follow the last iteration. Because ``smp_ready`` comes from a flop and
+does not depend on ``smp_valid``, it may also be low for one cycle while beat
+4,607 is still due, when the previous cycle offered no beat.
 
 Soft decisions
 --------------
@@ -231,7 +231,10 @@ beat that completes the count until the commit of that iteration ends (or a
 release discards the count). The first accepted beat of an iteration starts
 the tap-set load. A pass starts when all 4,608 sample beats and all 2,304 soft
 beats are in and the tap-set load is done. After the commit the soft count
-clears and ``sd_ready`` rises for the next iteration.
+clears, and ``sd_ready`` rises in the second cycle after ``tap_done`` unless a
+release is pending. Like ``smp_ready``, ``sd_ready`` may be low for one cycle
+while the last beat of the count is still due, when the previous cycle took no
+beat that counts.
 
 Tap-set read port
 =================
@@ -258,7 +261,12 @@ The register port runs on ``reg_clk``. The master raises ``reg_req`` with
 data is on ``reg_rdata`` in the same cycle. A ``reg_req`` that is high in any
 later cycle is a new request. All requests are acknowledged outside reset. No
 write is held off by the engine's state, and the only wait is the tap store's
-bounded wait below.
+bounded wait below. ``reg_ack`` comes by the later of these two times, the tap
+store's wait included:
+
+- 6 ``reg_clk`` cycles and 26 ``core_clk`` cycles after ``reg_req`` rises
+- 8 ``reg_clk`` cycles and 30 ``core_clk`` cycles after the previous
+  ``reg_ack``
 
 Register map
 ------------
@@ -367,14 +375,15 @@ them are acknowledged and ignored. Writes to read-only fields are ignored.
      - pass
      - [2]
      - 0
-     - A pass is running
+     - High from the pass start, 6 cycles before ``tap_pass`` rises, through
+       the last cycle of ``tap_pass``
    * -
      -
      - RO
      - commit
      - [3]
      - 0
-     - A commit is running
+     - High from the next cycle through the ``tap_done`` cycle
    * -
      -
      - W1C
@@ -436,15 +445,16 @@ The tap store has a single port, and each cycle it serves the first of:
 
 #. a commit write
 #. a tap-set load read
-#. a register access
+#. a register access to the tap store (a TAP low-half read, or a TAP
+   high-half write that is not rejected)
 #. a detector read
 
 ``tap_ready`` is low in a cycle for which a commit write, a load read or a
-register access is scheduled, and in reset. The load's 16 reads take 16
-consecutive cycles, a commit writes each of its 16 words in one cycle, and a
-register access to the tap store takes one cycle. The load and the commit
-do not overlap, and register accesses are several ``core_clk`` cycles apart
-because each crosses from ``reg_clk``. Outside reset ``tap_ready`` is
+register access to the tap store is scheduled, and in reset. The load's 16
+reads take 16 consecutive cycles, a commit writes each of its 16 words in one
+cycle, and a register access to the tap store takes one cycle. The load and the
+commit do not overlap, and register accesses are several ``core_clk`` cycles
+apart because each crosses from ``reg_clk``. Outside reset ``tap_ready`` is
 therefore low for at most 17 consecutive cycles (the load and one register
 access).
 
@@ -480,7 +490,8 @@ Register writes during an iteration
    * - Case
      - Outcome
    * - TAP write, either half, to a word of the shadowed source or target set,
-       from the start of the tap-set load to the end of the commit
+       from the start of the tap-set load to the end of the commit, or until a
+       release discards the count
      - Acknowledged at once and discarded, and STATUS.write_rejected is set.
        A rejected low half leaves the holding register unchanged
    * - TAP write to any other set at any time
@@ -508,13 +519,16 @@ Stream beats
    * - Soft beat offered after the count is complete
      - Not accepted until the commit ends, ``sd_ready`` is low
    * - Soft beat with ``sd_index`` of 2,304 or more
-     - Accepted, dropped and not counted. STATUS.sd_range is set
+     - Accepted, dropped and not counted, and it starts no tap-set load.
+       STATUS.sd_range is set
    * - Soft beat whose index was already received in this iteration
      - Overwrites that beat's data and counts again. The engine counts beats,
        not indices, so the decoder must send every index once an iteration
 
 Release
 -------
+
+``smp_ready`` and ``sd_ready`` are low while a release is pending.
 
 .. list-table::
    :header-rows: 1
@@ -541,10 +555,12 @@ Resets
 No port accepts a transfer while the logic behind it is in reset.
 ``smp_ready``, ``sd_ready`` and ``tap_ready`` are low while the synchronized
 core reset is asserted, and ``reg_ack`` is low while either reset is asserted.
-Each ready rises only after its synchronizer releases, and a transfer offered
-in the first cycle that ready is high completes normally.
+Each ready rises in the cycle after its synchronizer releases, and a transfer
+offered in the first cycle that ready is high completes normally.
 
-Both clocks must run during a reset, which must be at least:
+Outside reset, ``reg_clk`` may stop between register accesses, and ``core_clk``
+while no tap-set load, pass, commit or register access is in progress. Both
+clocks must run during a reset, which must be at least:
 
 .. list-table::
    :header-rows: 1
@@ -580,6 +596,8 @@ The specification derives these lengths.
        pending, and the core side of the crossing is cleared. SETS, STEP,
        TARGET, the tap store and the engine's state are unaffected. A register
        access that the core had started completes in the core, but its
-       acknowledge is dropped
+       acknowledge is dropped. A request still held when the register reset
+       ends is taken again, so an access that the core had started takes
+       effect twice
    * - Both resets
      - Both outcomes above

@@ -240,10 +240,9 @@ the pass and commit figures as ``FIGURE pass_cycles`` and
   to the updated set being readable. The limit is 64 cycles with no register
   or detector access. Commit writes have the highest priority at the tap
   store, so such accesses cannot lengthen it.
-- Start latency. The start latency is the number of cycles from the
-  acceptance of the beat that completes both counts (with the tap-set load
-  done) to the first cycle of ``tap_pass``. It is fixed and is measured apart
-  from the pass.
+- Start latency. For the beat that completes both counts, with the tap-set
+  load done, the start latency is t(first cycle of ``tap_pass``) -
+  t(acceptance of that beat). It is fixed and is measured apart from the pass.
 
 .. list-table:: Table of latencies (4 lanes)
    :header-rows: 1
@@ -536,6 +535,10 @@ Clocks and resets
      - 5.0 ns
      - Register port, asynchronous to ``core_clk``
 
+In functional mode the function and the minimum reset lengths hold with
+``core_clk`` at up to 1.4 GHz, and with ``reg_clk`` at up to 250 MHz and at
+most a fifth of the rate of ``core_clk``.
+
 Both resets are active low and asynchronous at the pins. Each goes through its
 own three-stage ``npa_rst_sync``, which asserts at once and releases on the
 third edge of its clock. The flops behind a synchronizer reset synchronously,
@@ -597,8 +600,8 @@ Register reset (``reg_rst_n``):
    * - Register side of the crossing, first edge after the synchronizer asserts
      - 1
    * - A register access that the core has started, which completes within its
-       longest wait at the tap store (16 load reads and the access, about 20
-       ``core_clk`` cycles or 14.3 ns)
+       longest wait at the tap store (16 load reads and the access, 22
+       ``core_clk`` cycles or 15.7 ns)
      - 4
    * - An acknowledge launched before the core side cleared, flushed from two
        synchronizer stages
