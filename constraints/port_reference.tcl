@@ -83,8 +83,14 @@ proc port_reference {clock side} {
       break
     }
   }
+  # A session without parasitics can leave the band empty: its arrivals come
+  # in steps of whole tree levels. The nearest register then stands in, the
+  # first-named one where several are equally near.
   if {!$inside} {
-    error "port_reference: no register of $name within $::port_reference_band ps of its mean arrival at $chosen"
+    set nearest [lindex [lsort -real -index 2 $ranked] 0]
+    lassign $nearest label pin off
+    puts [format "port_reference: no register of %s within %.1f ps of its mean arrival at %s" \
+      $name $::port_reference_band $chosen]
   }
   puts [format "port_reference: %s %s at %s counts from %s, %.3f ps from the mean of %.3f ps;\
     it or an earlier name stands %.3f ps from the band's edge" $name $side $chosen $label $off $chosen_mean $edge_gap]

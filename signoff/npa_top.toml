@@ -77,12 +77,6 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "reset assertion: the pin clears its synchronizers at once, so their last stage passes the assertion to the synchronous resets of every flop behind them; the reset lasts at least 64 core_clk cycles, so every flop settles into reset, and the release is synchronous"
 
-[[crossing]]
-scheme = "other"
-from = ["u_regs.port_wdata"]
-to = ["scan_out"]
-reason = "end of the register-clock scan chain; in functional mode the scan output is not used"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
