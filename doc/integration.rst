@@ -193,6 +193,8 @@ Each port's external delay is a share of its clock's period. It counts from the
 arrival of the clock at a reference register of the block: of the top's own
 registers of that clock whose arrival lies within 1 ps of their mean at the
 corner, the one whose name sorts first (``constraints/port_reference.tcl``).
+A session without parasitics, such as sign-off's crossing search, can find no
+register in that band, and then counts from the register nearest the mean.
 A register nearest the mean would do as well by the specification, but
 thousands stand within a picosecond of it, and hundredths of a picosecond
 between two timers then made them choose different registers, whose late
@@ -237,6 +239,11 @@ registers lie within 12.5 ps of it (clean build, sign-off's clock check, limit
      - 714 ps
      - 357 ps
      - 357 ps
+   * - ``reg_clk`` chain's scan ports, functional mode
+     - 50%
+     - 4.0 ns
+     - 2,000 ps
+     - 2,000 ps
    * - Every port, shift
      - 50%
      - 5.0 ns
@@ -316,8 +323,8 @@ simulation, which runs on the placed netlists, shifted through all 130.
   reset pins reach the flops directly and the tester holds both high during shift.
 - ``scan_en`` selects the scan input of every flop and holds every clock gate open.
 - The chain on ``scan_in[129]`` is clocked by ``reg_clk`` and must be shifted with
-  it. Its two pins are timed against ``core_clk``, so only the one-period bounds
-  of the clock crossing apply to them.
+  it. Its two pins take their budgets from ``reg_clk`` in every mode, so their
+  setup and hold are checked as every other scan pin's are against ``core_clk``.
 - A chain starts and ends on ordinary scan flops. Only buffers and inverters
   stand between the ``scan_in`` pin and the first flop, and the slices' chains
   pass through the top with no top flop on them. At the top every ``scan_out``

@@ -729,6 +729,11 @@ reads them within 12.5 ps of it at every corner in the clean build of commit
      - 714
      - 357
      - 357
+   * - Scan, ``reg_clk`` chain, functional mode
+     - 50%
+     - 4,000
+     - 2,000
+     - 2,000
    * - Every port, shift mode
      - 50%
      - 5,000
