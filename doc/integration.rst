@@ -4,11 +4,12 @@ Gokarna-NPA integration
 
 Gokarna-NPA is delivered as one hard block, ``npa_top``, with its four hardened
 slices inside. The block is an L, and the detector sits in the notch of the L.
-Release 1.2's layouts come from the clean build of commit af04027 (run record
-"Release 1.2"). The power, IR, skew, port budget and sign-off figures below were
-read on them; where a figure names release 1.1 (the clean build of commit bdbc596,
-``troute-37`` and ``route-26``), it was not read again on release 1.2, and the
-outline, macros, pins and supply grid are the same in both. Where a section names
+Release 1.3's layouts come from the build of commit b000b36 (run record
+"Release 1.3"), whose slice is release 1.2's. The clock, power, IR, port budget,
+SRAM path and sign-off figures below were read on them; where a figure names
+release 1.1 (the clean build of commit bdbc596, ``troute-37`` and ``route-26``),
+it was not read again, and the outline, macros, pins and supply grid are the same
+in all three. Where a section names
 ``troute-35`` or ``route-25``, the figures are release 1.0's layouts' and were not
 measured again: the outline, macro placement, pin placement and supply grid are
 the same in both, while the cells, the clock tree's figures and the timing changed
@@ -167,22 +168,22 @@ Clocks
    * - ``core_clk``
      - 714 ps
      - 5.0 ns
-     - 485.9 to 547.4 ps
-     - 326.8 to 365.0 ps
+     - 488.1 to 533.7 ps
+     - 323.8 to 361.1 ps
    * - ``reg_clk``
      - 4.0 ns
      - 5.0 ns
-     - 208.2 to 211.6 ps
-     - 138.9 to 141.8 ps
+     - 210.5 to 212.1 ps
+     - 140.5 to 142.2 ps
 
 The two clocks are asynchronous. The insertion figures are the late arrivals, with
 the constraints' derates, at every register and SRAM clock pin of the flat block
 (39,301 sinks of ``core_clk``, 133 of ``reg_clk``), from the project's clock tree
-check in the clean build. The latest ``core_clk`` sink is a tap-store SRAM. From a
-slice's own clock pin to its registers the tree takes 228.7 to 254.2 ps at SS.
+check. The latest ``core_clk`` sink is a tap-store SRAM. From a slice's own clock
+pin to its registers and SRAMs the tree takes 227.2 to 241.0 ps at SS.
 
-The block uses 49.2 ps of skew at SS (36.5 ps at FF, release 1.2) of the 120 ps
-that the specification allows across the hierarchy. That leaves 70.8 ps for the skew
+The block uses 45.7 ps of skew at SS (37.3 ps at FF) of the 120 ps that the
+specification allows across the hierarchy. That leaves 74.3 ps for the skew
 between the chip's registers at the block's ports and the block's own port
 registers.
 
@@ -199,11 +200,10 @@ A register nearest the mean would do as well by the specification, but
 thousands stand within a picosecond of it, and hundredths of a picosecond
 between two timers then made them choose different registers, whose late
 arrivals stood up to 1.76 ps apart. Sign-off measures that mean, midway
-between the early and late arrival, at 467.2 ps (SS), 365.9 ps (TT) and 312.3 ps
-(FF) for ``core_clk``, and 199.3, 157.3 and 135.5 ps for ``reg_clk`` (release
-1.2). The port
-registers lie within 12.5 ps of it (clean build, sign-off's clock check, limit
-5% of the period).
+between the early and late arrival, at 456.3 ps (SS), 358.3 ps (TT) and 306.4 ps
+(FF) for ``core_clk``, and 194.1, 152.7 and 130.8 ps for ``reg_clk``. The port
+registers lie within 12.5 ps of it (sign-off's clock check, limit 5% of the
+period).
 
 .. list-table::
    :header-rows: 1
@@ -341,8 +341,8 @@ Power
 =====
 
 The block's supply pins are its M9 straps, and the chip connects to them from the
-layer above M9 through V9 via arrays. The block draws 519.3 mW at the workload and
-0.7 V (sign-off of release 1.2's clean build), 2.8 W/mm\ :sup:`2` over the L, so each rail
+layer above M9 through V9 via arrays. The block draws 519.2 mW at the workload and
+0.7 V (sign-off), 2.8 W/mm\ :sup:`2` over the L, so each rail
 must be fed over the whole block, not from its edges.
 
 .. list-table::
@@ -361,10 +361,10 @@ must be fed over the whole block, not from its edges.
      - y = 1.07 to 376.66 um west of the notch, and to y = 206.82 um east of
        x = 362.75 um
    * - Current per rail
-     - 746 mA on average at the workload
+     - 742 mA on average at the workload
    * - Feed sites
      - 16 um landing pads on a 30 um grid, VDD and VSS alternating like a
-       checkerboard, 96 a rail, about 7.8 mA each
+       checkerboard, 96 a rail, about 7.7 mA each
    * - Vias
      - a full V9 array under each pad onto every strap of its rail that it
        covers (one or two at a 10 um pitch)
@@ -372,11 +372,11 @@ must be fed over the whole block, not from its edges.
 The static IR limit of 2% per rail is shared between the levels, because their
 drops add, as 0.5% in each slice and 1.5% in the top. Sign-off reads 0.32% in the
 slice. The top's own check (``make check-top-ir``) feeds it from the grid above,
-with each slice's current spread over its supply pins, and reads 0.891% on VDD and
-0.936% on VSS (release 1.2). The chip's bump map must match that grid or be denser.
-From the same check (``make check-top-ir-variants``, release 1.2), a 40 um grid reads
-1.24% and 1.64%, 50 um reads 2.08% and 2.41%, and 100 um reads 11.98% and 17.69%. Fed along
-the whole length of every M9 strap it reads 0.73% and 0.76%.
+with each slice's current spread over its supply pins, and reads 0.935% on VDD and
+0.981% on VSS. The chip's bump map must match that grid or be denser. From the same
+check (``make check-top-ir-variants``), a 40 um grid reads 1.37% and 1.64%, 50 um reads
+2.25% and 2.41%, and 100 um reads 11.99% and 17.67%. Fed along the whole length of every
+M9 strap it reads 0.80% and 0.81%.
 
 SRAM macros
 ===========
@@ -408,7 +408,7 @@ an estimate. DRC and LVS see them as black boxes with their LEF pins, and their
 power is the figure in the table. A production memory must fit the same outline
 and pins, and its timing must be checked in the paths below.
 
-The setup margins of those paths at SS in the release layouts are below. They
+The setup margins of those paths at SS in release 1.3's layouts are below. They
 come from ``make sram-paths`` (``scripts/sram_paths.tcl``), run in the layout
 flow's session with the functional constraints and each level's SPEF, as the
 layout checks are. A memory
@@ -427,20 +427,20 @@ setup.
    * - slice
      - ``fakeram7_256x32``
      - 249.39 ps
-     - +106.16 ps
-     - +79.28 ps
+     - +90.94 ps
+     - +38.14 ps
    * - top
      - ``fakeram_256x64``
      - 249.39 ps
-     - +66.58 ps
-     - +87.47 ps
+     - +97.57 ps
+     - +155.75 ps
 
 What is not signed off
 ======================
 
 The slice passes every limit; its release run fails only on the recovery's two
 goals (placed cells and power), which are not limits of the specification. The
-top passes every limit of its run on release 1.2's clean build but one, so the
+top passes every limit of its run on release 1.3's build but one, so the
 block is not signed off:
 
 - Static IR drop of the top. Sign-off reads 2.954% and 2.961% against 1.5%,

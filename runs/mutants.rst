@@ -46,6 +46,21 @@ weaknesses of the mutant draw rather than of the testbench, and are listed here.
 - The reset of one accumulator select entry written to the wrong address, and the
   reconstruction's valid without reset. Both settle within two cycles of reset.
 
+Survivor that the testbench misses
+----------------------------------
+
+The top's sign-off run on the build of commit b000b36, whose tap store resets its holding
+register and capture, drew a new mutant in the tap store that survived (the check still
+passed its bar):
+
+- ``!rq_taken`` stuck at 1 in the tap store's register issue term. A register access then
+  issues again in every cycle until its completion, which repeats the same write or read
+  and keeps ``tap_ready`` low longer. By reading the RTL, a read that meets a
+  tap-set load would then hold ``tap_ready`` low beyond the 17 cycles that the interface
+  notes give (not simulated), but the testbench does not measure that run, and its copy is
+  locked. This is a weakness of
+  the testbench and stays open.
+
 Coverage of commit 8bd140b's testbench: lines 888 of 888, branches 280 of 281. The one
 branch left is the scan-mode bypass of the reset synchronizer, which is excluded in the
 top's sign-off configuration with its reason.

@@ -19,17 +19,17 @@ npa_top,bench_commit_cycles,52
 npa_top,bench_lanes,4
 npa_top,bench_pass_cycles,2304
 npa_top,bench_start_cycles,9
-npa_top,cell_area_um2,5644.11
+npa_top,cell_area_um2,5530.18
 npa_top,core_area_um2,226232
 npa_top,die_area_um2,228447
-npa_top,excepted_endpoints,1289
+npa_top,excepted_endpoints,1475
 npa_top,exceptions,15
-npa_top,hold_slack_ns,0.012219
+npa_top,hold_slack_ns,0.012107
 npa_top,max_delays_ns,9.714
 npa_top,pass_lane_cycles,9216
 npa_top,period_ns,0.714
-npa_top,power_mw,519.256
-npa_top,setup_slack_ns,0.005316
-npa_top,synth_cells,17160
+npa_top,power_mw,519.183
+npa_top,setup_slack_ns,0.005616
+npa_top,synth_cells,16863
 npa_top,timed_endpoints,29061
-npa_top,wire_length_um,468103
+npa_top,wire_length_um,465432
