@@ -130,3 +130,10 @@ clean-9,2026-12-26,npa_slice,final,af04027,5.1,0.0,7.1,,0,107812,12193.0,release
 clean-9,2026-12-26,npa_top,final,af04027,5.3,0.0,12.2,,0,48039,5644.1,release 1.2; SIGNOFF OPEN on ir (tool rows 2.954% and 2.9611%) levels and goals; 519.26 mW; flat timing +5.2 ps; correlation 0.06 and 0.11 ps
 release-7,2026-12-26,npa_top,final,af04027,5.3,0.0,12.2,,0,48039,5644.1,signoff 1.6d --release -j 8 on clean-9 in 47 min; SIGNOFF FAIL on ir (tool rows) levels and goals only; record check passed (20 figures)
 release-8,2026-12-26,npa_slice,final,af04027,5.1,0.0,7.1,,0,107812,12193.0,signoff 1.6d --release -j 8 on clean-9 in 19 min; SIGNOFF FAIL on goals only; record check passed (18 figures)
+cross-1,2026-12-26,npa_top,final,1114a89,5.7,0.0,12.1,,0,46088,,new top with the holding register and capture reset and the reg_clk chain's pins on reg_clk; sign-off --only crossings stopped in the SDC (no core_clk register within 1 ps of the mean without parasitics); b000b36 counts from the nearest and then 8 of 8 items passed without the scan_out crossing row
+clean-10,2026-12-26,npa_slice,final,b000b36,5.1,0.0,7.1,,0,107812,12193.0,release 1.3; the same slice as release 1.2 to the last figure; SIGNOFF OPEN on goals only; 118.59 mW; correlation 0.06 and 0.05 ps; runs/release-1.3.rst
+clean-10,2026-12-26,npa_top,final,b000b36,5.6,0.0,12.1,,0,46088,5530.2,release 1.3; SIGNOFF OPEN on ir (tool rows 2.954% and 2.9611%) levels and goals; 519.18 mW; reg_clk chain hold +18.6 ps (in) and +71.8 ps (out) at FF in shift; flat timing -6.7 ps until 7217911 then +5.6 ps; correlation 0.05 and 0.09 ps
+ci-11,2026-12-26,npa_top,final,a554422,-6.7,-97.1,7.2,,0,46088,,.ci/run from a fresh clone failed on flat timing alone (scan_in[109] into slice 3; the flat session's port reference took the slices' registers into the mean); 7217911 mends the check
+release-9,2026-12-26,npa_top,final,b000b36,5.6,0.0,12.1,,0,46088,5530.2,signoff 1.6d --release -j 8 on clean-10 in 57 min; SIGNOFF FAIL on ir (tool rows) levels and goals only; record check passed (20 figures)
+release-10,2026-12-26,npa_slice,final,b000b36,5.1,0.0,7.1,,0,107812,12193.0,signoff 1.6d --release -j 8 on clean-10 in 27 min; SIGNOFF FAIL on goals only; record check passed (18 figures)
+ci-12,2026-12-26,npa_top,final,7217911,5.6,0.0,7.2,,0,46088,,.ci/run from a fresh clone with an empty HOME passed in 49 min 11 s beside the top's sign-off and release runs; flat timing as in clean-10
